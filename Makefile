@@ -41,4 +41,6 @@ flow-place: bank-place tree-place top-place
 
 include flow/partitions.mk
 include flow/top.mk
+include flow/flat.mk
+include flow/scan.mk
 include model/murphi/model.mk

@@ -40,6 +40,9 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
   # Hold scan_en and test_mode high: the shift mode has every flop on its chain, every clock gate open and the reset synchronizers bypassed.
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+  # Hold test_mode low in the flow's own mode and leave scan_en free, so that shift paths get hold repair. With test_mode free, the reset bypass would put rst_n on the outputs' gating at 1 GHz, a path that only the 100 MHz shift mode has.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # On-chip variation

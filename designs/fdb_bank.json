@@ -1,7 +1,10 @@
 {
   "top": "fdb_bank",
   "files": [
-    "rtl/common/*.sv",
+    "rtl/common/fdb_clock_gate.sv",
+    "rtl/common/fdb_reset_sync.sv",
+    "rtl/common/fdb_sram_256x64.sv",
+    "rtl/common/fdb_sync_bit.sv",
     "rtl/bank/*.sv"
   ],
   "inc": [],
@@ -20,6 +23,7 @@
   "bench": {
     "top": "crinoid_fdb_tb",
     "files": [
+      "rtl/common/fdb_sram_256x128.sv",
       "rtl/tree/*.sv",
       "rtl/top/*.sv",
       "tb/*.sv"

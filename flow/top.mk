@@ -1,6 +1,5 @@
 # Top level flow through placement
 
-TOP_BUILD := build/crinoid_fdb
 TOP_THREADS := 3
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -11,10 +10,12 @@ TOP_PARTITION_RTL := $(sort $(wildcard rtl/bank/*.sv rtl/tree/*.sv rtl/common/*.
 TOP_SDC := constraints/crinoid_fdb.sdc
 TOP_SETTINGS := flow/top/settings.tcl
 
-# Partition views: budget abstracts at the planned sizes, or the views written
-# from the placed partitions.
-TOP_PARTITION_VIEWS ?= budget
-ifeq ($(TOP_PARTITION_VIEWS),placed)
+# Partition views: those written from the routed partitions, or budget
+# abstracts at the planned sizes, which let CI place the top without routing
+# the partitions. Each kind builds in a folder of its own.
+TOP_PARTITION_VIEWS ?= routed
+ifeq ($(TOP_PARTITION_VIEWS),routed)
+TOP_BUILD := build/crinoid_fdb
 TOP_BANK_LEF := build/fdb_bank/fdb_bank.lef
 TOP_BANK_LIB_SLOW := build/fdb_bank/fdb_bank_slow.lib
 TOP_BANK_LIB_FAST := build/fdb_bank/fdb_bank_fast.lib
@@ -22,6 +23,7 @@ TOP_TREE_LEF := build/fdb_tree/fdb_tree.lef
 TOP_TREE_LIB_SLOW := build/fdb_tree/fdb_tree_slow.lib
 TOP_TREE_LIB_FAST := build/fdb_tree/fdb_tree_fast.lib
 else
+TOP_BUILD := build/crinoid_fdb_budget
 TOP_BANK_LEF := $(TOP_BUILD)/abstracts/fdb_bank.lef
 TOP_BANK_LIB_SLOW := $(TOP_BUILD)/abstracts/fdb_bank.lib
 TOP_BANK_LIB_FAST := $(TOP_BANK_LIB_SLOW)
@@ -54,6 +56,7 @@ define top_stage
 	@grep -h "^$(1):" $(TOP_BUILD)/logs/$(1).log || true
 endef
 
+.PHONY: top-gds top-signoff top-cts top-repair top-grt top-route top-final
 .PHONY: top-force top-synth top-abstracts top-floorplan top-partitions top-pins \
         top-keepout top-pdn top-scan top-place top-report top-picture check-top \
         check-top-selftest top-early
@@ -107,14 +110,23 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/stamps/floorplan.hash
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # Later stages each read the database of the one before
-TOP_STAGES := partitions pins keepout pdn scan place
+TOP_STAGES := partitions pins keepout pdn scan place cts repair grt route final
 TOP_PREVIOUS_partitions := floorplan
 TOP_PREVIOUS_pins := partitions
 TOP_PREVIOUS_keepout := pins
 TOP_PREVIOUS_pdn := keepout
 TOP_PREVIOUS_scan := pdn
 TOP_PREVIOUS_place := scan
+TOP_PREVIOUS_cts := placed
+TOP_PREVIOUS_repair := cts
+TOP_PREVIOUS_grt := repair
+TOP_PREVIOUS_route := grt
+TOP_PREVIOUS_final := route
 TOP_EXTRA_place := flow/top/timing.tcl $(TOP_SDC) $(TOP_VIEWS)
+TOP_EXTRA_cts := flow/top/timing.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_VIEWS)
+TOP_EXTRA_repair := $(TOP_EXTRA_cts)
+TOP_EXTRA_grt := $(TOP_EXTRA_cts)
+TOP_EXTRA_final := $(TOP_EXTRA_cts)
 
 define top_stage_rules
 TOP_$(1)_INPUTS := flow/top/$(1).tcl $(TOP_SETTINGS) $(TOP_BUILD)/$(TOP_PREVIOUS_$(1)).odb \
@@ -128,6 +140,30 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage_rules,$(stage))))
 
 $(TOP_BUILD)/floorplan_plan.tcl: $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+# GDS of the top with the partitions' own layouts merged in
+# KLayout reads the LEFs that its technology file names relative to the DEF,
+# so the file is generated beside the DEF. The fakerams have no layout and
+# stay empty cells.
+TOP_STREAM_LEFS := $(STREAM_LEFS) $(abspath $(TOP_BANK_LEF) $(TOP_TREE_LEF))
+TOP_STREAM_GDS := $(STREAM_GDS) $(abspath build/fdb_bank/6_final.gds build/fdb_tree/6_final.gds)
+$(TOP_BUILD)/stamps/gds.hash: $(TOP_BUILD)/final.def build/fdb_bank/6_final.gds build/fdb_tree/6_final.gds top-force
+	$(call top_hash,$(TOP_BUILD)/final.def build/fdb_bank/6_final.gds build/fdb_tree/6_final.gds $(TOP_BANK_LEF) $(TOP_TREE_LEF))
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.hash
+	@echo "top: gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_STREAM_LEFS) --reference-dir $(TOP_BUILD)
+	@cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=crinoid_fdb -rd in_def=final.def \
+	  -rd in_files="$(TOP_STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=final.gds \
+	  -rd tech_file=klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+
+top-gds: $(TOP_BUILD)/final.gds
+
+# Sign-off of the top; a whole run takes about an hour
+top-signoff: $(TOP_BUILD)/final.gds $(TOP_BUILD)/synth.v
+	signoff run signoff/crinoid_fdb.toml -j 8 $(SIGNOFF_ARGS)
 
 # Timing of the placed top in the flow's mode and both sign-off modes
 top-report: $(TOP_BUILD)/placed.odb
@@ -154,3 +190,8 @@ check-top-selftest: $(TOP_BUILD)/placed.odb
 # Constraints and taps before routing
 top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/crinoid_fdb.toml --early $(TOP_BUILD)/synth.v
+
+# Supply feed points for the IR runs: the top's bumps, and the vias that the
+# top's grid drops on each partition, written into signoff/
+top-sources: $(TOP_BUILD)/pdn.odb
+	SOURCES_ODB=$(TOP_BUILD)/pdn.odb openroad -no_init -no_splash -threads 1 -exit scripts/partition_sources.tcl

@@ -38,9 +38,9 @@ step bank_targets make bank-check
 step bank_early signoff_step bank_early signoff run signoff/fdb_bank.toml --early build/fdb_bank/3_3_place.odb
 step tree_place make tree-place
 step tree_early signoff_step tree_early signoff run signoff/fdb_tree.toml --early build/fdb_tree/3_3_place.odb
-step top_place make top-place
-step top_targets make check-top
-step top_early make top-early
+step top_place make top-place TOP_PARTITION_VIEWS=budget
+step top_targets make check-top TOP_PARTITION_VIEWS=budget
+step top_early make top-early TOP_PARTITION_VIEWS=budget
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -1,5 +1,5 @@
 # Top level sign-off configuration
-include = "signoff/crinoid_fdb.limits.toml"
+include = ["signoff/crinoid_fdb.limits.toml", "signoff/crinoid_fdb.sources.toml"]
 design = "designs/crinoid_fdb.json"
 patience = 4
 
@@ -24,12 +24,24 @@ model = ["model/sram/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["model/sram/fakeram_256x128.sv"]
 
-# Partitions, simulated as their RTL
+# Partitions: simulated as their RTL, placed and timed from their routed views
 [[macro]]
 name = "fdb_bank"
+lef = "build/fdb_bank/fdb_bank.lef"
+gds = "build/fdb_bank/6_final.gds"
+lib = { slow = "build/fdb_bank/fdb_bank_slow.lib", typical = "build/fdb_bank/fdb_bank_typical.lib", fast = "build/fdb_bank/fdb_bank_fast.lib" }
 
 [[macro]]
 name = "fdb_tree"
+lef = "build/fdb_tree/fdb_tree.lef"
+gds = "build/fdb_tree/6_final.gds"
+lib = { slow = "build/fdb_tree/fdb_tree_slow.lib", typical = "build/fdb_tree/fdb_tree_typical.lib", fast = "build/fdb_tree/fdb_tree_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, through the partitions' own chains; the RTL ties scan_out low"
 
 # Scan and test ports: a tenth of the period outside in func
 [[timing.port]]

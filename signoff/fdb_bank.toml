@@ -1,5 +1,5 @@
 # Bank partition sign-off configuration
-include = "signoff/fdb_bank.limits.toml"
+include = ["signoff/fdb_bank.limits.toml", "signoff/fdb_bank.sources.toml"]
 design = "designs/fdb_bank.json"
 
 [files]
@@ -26,6 +26,12 @@ sdc = ["constraints/fdb_bank.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["model/sram/fakeram_256x64.sv"]
+
+# The bench runs the whole design around the bank, so the tree's SRAM model
+# is needed too, though the bank has none.
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,5 +1,5 @@
 # Tree partition sign-off configuration
-include = "signoff/fdb_tree.limits.toml"
+include = ["signoff/fdb_tree.limits.toml", "signoff/fdb_tree.sources.toml"]
 design = "designs/fdb_tree.json"
 
 [files]

@@ -25,8 +25,12 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch 0.54 -offset 0 -fol
 add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$half_mesh - $m7_width}] \
-  -pitch $mesh_pitch -offset $mesh_offset
+# M7 runs at a quarter of the mesh pitch, since a partition's own IR run is
+# fed only at the vias it drops on the partition's M6 pins. At the mesh pitch
+# of 40 um the bank's VDD dropped 3.7%, and at 20 um 1.3%, against its 1%.
+set m7_pitch [expr {$mesh_pitch / 4}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$half_mesh - $m8_width}] \
   -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$half_mesh - $m9_width}] \

@@ -95,6 +95,11 @@ for {set chain 0} {$chain < 5} {incr chain} {
   set old [$port getNet]
   $port disconnect
 
+  # Rename a net that keeps the port's name, or write_verilog joins it to the port
+  if {[$old getName] eq [$port getName]} {
+    $old rename "[$port getName]_head"
+  }
+
   # Drop the hclk chain's feedthrough buffer from scan_in[4]
   foreach iterm [$old getITerms] {
     set inst [$iterm getInst]

@@ -7,6 +7,7 @@ module fdb_fifo #(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       write,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -23,13 +24,15 @@ module fdb_fifo #(
   logic [DEPTH-1:0]         read_select;
 
   // Store each entry behind its own clock gate
+  // write stores push_data in the entry at the write pointer and push moves
+  // the pointer on, so a caller may write a free entry without keeping it.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] data;
 
     fdb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == POINTER_WIDTH'(i)),
+      .enable      (write && write_pointer == POINTER_WIDTH'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -58,6 +58,7 @@ module fdb_issue (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .write     (push),
     .push      (push),
     .push_data ({push_op, push_set, push_key, push_src, push_static}),
     .pop       (issue),

@@ -53,7 +53,10 @@ module fdb_out_buffer (
 
   // Pass results through or queue them behind the port
   // The port register holds one result and the queue 19, so together they
-  // hold the whole credit pool and never overflow.
+  // hold the whole credit pool and never overflow. A result is written into
+  // the queue whenever the port register or the queue is occupied, and kept
+  // only if it does not pass straight to the port. The queue's clock gates
+  // then do not wait for res_ready, which arrives 500 ps into the cycle.
   assign arriving     = {result_tag, result_isid, result_bvid, result_address, result_port, result_kind};
   assign buffered     = count != 5'd0;
   assign result_taken = res_valid && res_ready;
@@ -69,6 +72,7 @@ module fdb_out_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .write     (result_valid && (port_valid || buffered)),
     .push      (result_valid && !bypass),
     .push_data (arriving),
     .pop       (from_buffer),

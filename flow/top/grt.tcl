@@ -1,0 +1,35 @@
+# Top global route
+
+source flow/top/settings.tcl
+set_thread_count $threads
+set ::clock_tree_built 1
+read_db $top_build/repair.odb
+source flow/top/timing.tcl
+source flow/top/clock.tcl
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+set congestion_report $top_build/reports/grt_congestion.rpt
+
+# Route with a quarter of every layer kept for the detailed router
+set_global_routing_layer_adjustment [join $route_layers -] 0.25
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+use_mode func
+report_top_timing grt_before
+
+# Repair on the routed estimates, with the margins and modes of the tree stage
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+use_mode flow
+repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+global_connect
+check_placement -verbose
+report_partition_clocks grt
+write_db $top_build/grt.odb
+use_mode func
+report_top_timing grt

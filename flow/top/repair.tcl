@@ -1,0 +1,41 @@
+# Top repair after the clock tree
+
+source flow/top/settings.tcl
+set_thread_count $threads
+set ::clock_tree_built 1
+read_db $top_build/cts.odb
+source flow/top/timing.tcl
+source flow/top/clock.tcl
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_route_layers -]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+use_mode func
+report_top_timing repair_before
+
+# Repair slew, capacitance and fanout with 10% to spare
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup in func, then hold in the flow's mode, at both corners
+# Setup is repaired against func, since the flow's mode would time scan_en's
+# fan-out at 1 GHz. Hold is repaired to 20 ps since the partitions' paths
+# lose 4 to 6 ps of hold when timed flat, and the routed clock wires move it
+# further.
+repair_timing -setup -setup_margin 20 -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+use_mode flow
+repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+
+# Legalize and join the new cells to the grid
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_partition_clocks repair
+write_db $top_build/repair.odb
+use_mode func
+report_top_timing repair

@@ -155,7 +155,11 @@ Top
   Output 1 carries events to the counters and the command engine.
 * Egress: result assembly, the output buffer of 20 results, and the ``res_``
   handshake. The DA path never stops, so ``res_ready`` low only fills the
-  buffer and then stops admission through the credits.
+  buffer and then stops admission through the credits. A result passes
+  straight into the port register when that register is free and the queue
+  is empty. It is written into the queue's next entry whenever the port
+  register or the queue is occupied, and kept there only if it did not pass
+  straight through, so the queue's clock gates never wait for ``res_ready``.
 * Control: the AHB-Lite slave on ``hclk``, one request and acknowledge
   handshake with held data into ``clk``, the ``clk`` registers, the command
   engine, eleven event counters that take up to four events a clock, and the
@@ -213,13 +217,20 @@ in the interface document.
 Clocking
 --------
 
-``clk`` enters near the PLL at the south-east corner and is distributed by a
-top trunk to the partitions' clock pins and the top's registers, balanced
-against the partitions' insertion delays measured on the routed partitions.
-The SRAM clock pins hang on the register tree. ``hclk`` reaches only the AHB
-slave and its side of the handshake. The clock gates are ``ICGx1`` cells
-behind the ``fdb_clock_gate`` wrapper, with the test enable driven by
-``scan_en``.
+``clk`` enters near the PLL at the south-east corner. The partitions' clock
+pins are fed by a trunk of their own from the port, up the spine to the four
+banks and across to the tree, with a buffer at each pin. The top's registers
+and clock gates get a balanced tree from the same port. The top's tree is then
+delayed by whole buffer stages until its registers' mean arrival equals that of
+the banks' registers (pin arrival plus the insertion that the bank's view
+gives), and the tree partition's branch is delayed the same way, so every
+level's registers are clocked together. Inside a partition the SRAM clock pins
+hang on the register tree. ``hclk`` reaches only the AHB slave and its side of
+the handshake. The clock gates are ``ICGx1`` cells behind the
+``fdb_clock_gate`` wrapper, with the test enable driven by ``scan_en``. A
+clock gate whose registers spread over more than one 45 um square is copied
+for each square that holds at least eight of them, so that its own tree stays
+short and its enable keeps most of the cycle.
 
 The two clocks cross only through the handshake: three single-bit signals
 (request, acknowledge and the ``clk`` ready flag) through two-stage
@@ -333,8 +344,14 @@ Layers and power
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes
 signals on M1 to M7, and over the partitions only on M7. Power is a mesh on M8
-and M9 fed at the bump sites, with stacked vias down to the partitions' M6
-pins at a pitch of 40 um or less.
+and M9 at a pitch of 40 um for each rail, fed at the bump sites, with M7 straps
+at 10 um for each rail whose vias land on the partitions' M6 pins. The bump
+sites are an array with one bump every 40 um along each M9 strap, the two
+rails staggered by 20 um, and each bump is a 16 um pad, so the IR run feeds a
+bump at five points along its strap. A partition's IR run is fed at the M6 to
+M7 vias of the copy with the fewest of them (``make top-sources`` writes both
+sets of points). The M7 pitch follows from the bank's own drop fed that way:
+3.7% at 40 um and 1.3% at 20 um, against its share of 1%.
 
 The static IR drop limit of 3% per rail is shared: 1% inside a partition and
 2% at the top. A partition's IR run is fed only at the top's via points, so

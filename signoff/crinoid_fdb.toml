@@ -72,3 +72,39 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Clock-domain crossings: one request and acknowledge handshake between hclk
+# and clk, with the data held stable while a synchronized level is up
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_access.ack", "u_ctrl.u_access.clk_ready", "u_ctrl.u_ahb.req"]
+reason = "the handshake's request, acknowledge and clk-side ready levels, each through a two-flop synchronizer (u_ctrl.u_access.u_req_sync, u_ctrl.u_ahb.u_ack_sync, u_ctrl.u_ahb.u_ready_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_ahb.req_write", "u_ctrl.u_ahb.req_wdata", "u_ctrl.u_ahb.req_index"]
+reason = "the AHB request is held from before req rises until ack is seen, and clk captures it only behind the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_access.ack_error", "u_ctrl.u_access.ack_rdata"]
+reason = "the answer is held from before ack rises until req falls, and hclk captures it only behind the synchronized ack"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clk_reset.u_stage1", "u_clk_reset.u_stage2"]
+reason = "rst_n is asserted asynchronously and released through a two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_hclk_reset.u_stage1", "u_hclk_reset.u_stage2"]
+reason = "hresetn is asserted asynchronously and released through a two-flop reset synchronizer on hclk"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers single transfers and ignores burst and protection hints, and htrans[0] only tells SEQ from NONSEQ, which it treats alike"

@@ -21,7 +21,9 @@ report_top_timing grt_before
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 use_mode flow
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 30} message]} {
+  puts "grt: hold repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

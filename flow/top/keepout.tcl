@@ -40,4 +40,25 @@ foreach row [$block getRows] {
   }
 }
 
+# Trim the rows of the egress strip below the result pins
+# A cell there reaches the spine only around the north end of the tree, and
+# the placer and the repairs, which estimate straight wires, put the output
+# buffer there with 108 of its nets across the tree, where no horizontal layer
+# is free.
+source $top_build/floorplan_plan.tcl
+set strip_x [expr {round([lindex $plan_egress 0] * $dbu)}]
+set strip_top [expr {[$die yMax] - round(($result_pin_span + 2 * $edge_margin) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $strip_x || [$box yMax] > $strip_top || [$box yMin] < $y2} continue
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set sites [expr {($strip_x - [lindex $origin 0]) / [$site getWidth]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
 write_db $top_build/keepout.odb

@@ -33,9 +33,12 @@ set above_keepout [expr {$keepout_size + $keepout_clearance}]
 # Descriptors enter on the west edge, in the channel between u_bank0 and u_bank2
 set_io_pin_constraint -pin_names [ports desc_*] -region left:[span $channel_south $channel_north]
 
-# Results leave on the east edge just above the keep-out, next to the output
-# buffer south of the tree
-set_io_pin_constraint -pin_names [ports res_*] -region right:[span $above_keepout [expr {$above_keepout + $result_pin_span}]]
+# Results leave at the north end of the east edge
+# The tree blocks every horizontal layer from the spine to the east edge, and
+# the keep-out closes the way south of it, so the result bus reaches the east
+# edge through the channel north of the tree.
+set result_top [expr {$die_height - $edge_margin}]
+set_io_pin_constraint -pin_names [ports res_*] -region right:[span [expr {$result_top - $result_pin_span}] $result_top]
 
 # AHB, its clock and reset on the north edge over the spine
 set_io_pin_constraint -pin_names [ports ahb_* hclk hresetn] -region top:[span $spine_west $spine_east]

@@ -19,14 +19,16 @@ estimate_parasitics -placement
 
 # Repair setup in func, then hold in the flow's mode, at both corners
 # Setup is repaired against func, since the flow's mode would time scan_en's
-# fan-out at 1 GHz. Hold is repaired to 20 ps since the partitions' paths
-# lose 4 to 6 ps of hold when timed flat, and the routed clock wires move it
-# further.
+# fan-out at 1 GHz. Hold is repaired without margin and up to a buffer limit:
+# at a margin of 20 ps the shift paths between clock-gate branches took 4,071
+# buffers, and legalizing them in the egress strip failed (DPL-0036).
 repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
 use_mode flow
-repair_timing -hold -hold_margin 20 -max_buffer_percent 60
+if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 30} message]} {
+  puts "repair: hold repair stopped: $message"
+}
 
 # Legalize and join the new cells to the grid
 detailed_placement

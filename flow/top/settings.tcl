@@ -32,7 +32,7 @@ set top_utilization 0.50
 # Only about a third of the spine's vertical tracks on M3, M5 and M7 are counted
 # for the crossbar's buses, since cells, clock and power take the rest.
 set spine_track_share 0.33
-set egress_utilization 0.50
+set egress_utilization 0.30
 set egress_prefix u_egress
 
 # Pins

@@ -38,7 +38,6 @@ module fdb_out_buffer (
   logic             from_buffer;
   logic             bypass;
   logic             port_load;
-  logic             port_clk;
   logic [1:0]       kind;
   logic [4:0]       port;
   logic [47:0]      address;
@@ -111,15 +110,13 @@ module fdb_out_buffer (
   end
 
   // Load the result port register
-  fdb_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_load),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    res_data <= {tag, isid_out, bvid_out, bda, flood_mask, egress_port, kind};
+  // Its load enable follows res_ready, which arrives 500 ps into the cycle,
+  // so the register takes a plain enable: a clock gate would need the enable
+  // a gate setup and its own tree's delay earlier still.
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      res_data <= {tag, isid_out, bvid_out, bda, flood_mask, egress_port, kind};
+    end
   end
 
   always_ff @(posedge clk) begin

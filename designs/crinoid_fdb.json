@@ -16,7 +16,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=hazards", "+test=onebank", "+test=maint", "+test=backpressure",
                  "+test=swtable", "+test=reset_core", "+test=reset_ahb", "+test=reset_both", "+test=aging",
-                 "+test=testmode"]
+                 "+test=testmode", "+test=tables"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/fdb_ref_model.sv",

@@ -43,7 +43,8 @@
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=aging",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",

@@ -299,8 +299,11 @@ top logic between the two bank columns, with the crossbar at the spine's
 centre. The tree is east of the bank array, above the PLL keep-out, with its
 pins on its west edge facing the spine, and an egress strip runs along the
 east edge. Descriptors enter on the west edge and reach the spine through the
-channel between ``u_bank0`` and ``u_bank2``. Results leave on the east edge,
-and the AHB block sits at the north end of the spine under the AHB pins.
+channel between ``u_bank0`` and ``u_bank2``. Results leave at the north end of
+the east edge. Over a partition only the vertical M7 is free and the keep-out
+closes the way south of the tree, so the result bus runs through the channel
+north of the tree, and the egress strip holds cells only beside the result
+pins. The AHB block sits at the north end of the spine under the AHB pins.
 
 The PLL keep-out is 40 x 40 um at the south-east corner. It holds no cells and
 no routing on M1 to M7. No bank overlaps it, and plain channels between

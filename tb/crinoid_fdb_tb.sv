@@ -670,6 +670,16 @@ module crinoid_fdb_tb;
     end
   endtask
 
+  // Wait for a command that a refused write must have left alone
+  task automatic wait_idle(bit [3:0] op, string what);
+    bit [31:0] status;
+    status = 32'h8000_0000;
+    for (int poll = 0; poll < COMMAND_POLLS && status[31]; poll++) reg_read(REG_CMD, status);
+    if (status[31] || status[30] != 1'b1 || status[3:0] != op) begin
+      fail($sformatf("CMD reads 0x%08h after a write refused during %s", status, what));
+    end
+  endtask
+
   task automatic set_key(bit [59:0] key);
     reg_write_cached(REG_CMD_KEY_LO, key[31:0]);
     reg_write_cached(REG_CMD_KEY_HI, {4'd0, key[59:48], key[47:32]});
@@ -937,10 +947,10 @@ module crinoid_fdb_tb;
     end
 
     // Write the service rows, one lane in each left invalid
-    service_rows = full ? '{8'h00, 8'h5A, 8'hFF} : '{8'h00};
+    service_rows = full ? '{8'h00, 8'h5A, 8'hA5, 8'hFF} : '{8'h00};
     foreach (service_rows[r]) begin
       bit [1:0] sram;
-      sram = (r == 0) ? 2'd0 : (r == 1) ? 2'd1 : 2'd3;
+      sram = 2'(r);
       row = '0;
       for (int lane = 0; lane < 4; lane++) begin
         bit [11:0] service;
@@ -1612,26 +1622,41 @@ module crinoid_fdb_tb;
     race_outcome(key, slot, first_source, second_source, before_new, before_move, lo, 1'b0);
     late_keys.push_back(key);
 
-    // Write CMD while a command is busy
-    note("CMD written while busy");
+    // Write CMD again during a BANK_READ
+    // The read waits about 40 cycles behind SA learns that a DA in every
+    // cycle holds back. The refused write follows at once, because a read of
+    // CMD in between would take another 20 cycles and race the command.
+    note("CMD written during a bank command");
     set_key(present);
     storm = 1'b1;
     only_service = service;
     only_bank = 2;
+    group_sa_per_mille = 0;
     storm_mac = slot_mac(service, only_bank, 8'h10, 1'b0);
     run_traffic(300);
     reg_write_cached(REG_CMD_ADDR, {19'd0, 3'd0, 8'd0, 2'(only_bank)});
     reg_write(REG_CMD, {28'd0, OP_BANK_READ});
-    reg_read(REG_CMD, status);
-    if (!status[31]) begin
-      fail("BANK_READ behind a storm finished before CMD could be written again");
-    end
-    expect_outcome(1'b1, REG_CMD, {28'd0, OP_BANK_DELETE}, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, RESP_ERROR, "CMD while busy");
-    for (int poll = 0; poll < COMMAND_POLLS && status[31]; poll++) reg_read(REG_CMD, status);
-    if (status[31] || status[3:0] != OP_BANK_READ) fail($sformatf("CMD reads 0x%08h after the refused write", status));
+    expect_outcome(1'b1, REG_CMD, {28'd0, OP_BANK_DELETE}, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, RESP_ERROR,
+                   "CMD written during BANK_READ");
+    wait_idle(OP_BANK_READ, "BANK_READ");
     random_knobs();
     drain();
     check_way(key_bank(present), key_set(present), model_way(present), data);
+
+    // Write CMD again during a TREE_READ
+    // Every descriptor reads the one service SRAM, so the read waits 32
+    // cycles for a bubble.
+    note("CMD written during a tree command");
+    only_service = service;
+    reg_write_cached(REG_CMD_ADDR, {20'd0, 2'(TABLE_SERVICE), service_index(service)});
+    run_traffic(100);
+    reg_write(REG_CMD, {28'd0, OP_TREE_READ});
+    expect_outcome(1'b1, REG_CMD, {28'd0, OP_TREE_WRITE}, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, RESP_ERROR,
+                   "CMD written during TREE_READ");
+    wait_idle(OP_TREE_READ, "TREE_READ");
+    random_knobs();
+    drain();
+    check_tree_row(TABLE_SERVICE, service_index(service));
 
     // Ignore other command codes
     expect_outcome(1'b1, REG_CMD, 32'd0, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, RESP_OKAY, "CMD.OP 0");
@@ -2160,6 +2185,320 @@ module crinoid_fdb_tb;
     check_counters("end of testmode");
   endtask
 
+  // Spare tree rows that no traffic reads
+  localparam bit [3:0] SPARE_TREE = 4'd15;
+  localparam bit [7:0] SPARE_SERVICE_ROW = 8'h3C;
+  localparam bit [7:0] SPARE_BRIDGE_ROW = 8'h77;
+  localparam bit [3:0] LANE_BRIDGE_GROUP = 4'hA;
+  localparam bit [3:0] OTHER_BRIDGE_GROUP = 4'h5;
+  localparam int HELD_WRITE_CYCLES = 130;
+
+  // Write a row and its complement into every SRAM of the three SRAM tables
+  task automatic sram_rows();
+    bit [127:0] row;
+    bit [9:0] index[3];
+    for (int sram = 0; sram < 4; sram++) begin
+      index[TABLE_SERVICE] = {2'(sram), SPARE_SERVICE_ROW};
+      index[TABLE_NEXT_HOP] = {2'(sram), SPARE_TREE, 4'(sram)};
+      index[TABLE_BRIDGE] = {2'(sram), SPARE_BRIDGE_ROW};
+      row = {$urandom, $urandom, $urandom, $urandom};
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int table_id = TABLE_SERVICE; table_id <= TABLE_BRIDGE; table_id++) begin
+          tree_write(table_id, index[table_id], pass ? ~row : row);
+          check_tree_row(table_id, index[table_id]);
+        end
+      end
+    end
+  endtask
+
+  // Write every flood row before reading any back, so that a row which
+  // also takes the writes of other rows shows
+  task automatic flood_rows();
+    bit [39:0] rows[TREES];
+    foreach (rows[t]) rows[t] = {12'($urandom_range(1, 4095)), 28'($urandom)};
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int t = 0; t < TREES; t++) tree_write(TABLE_FLOOD, 10'(t), 128'(pass ? ~rows[t] : rows[t]));
+      for (int t = 0; t < TREES; t++) check_tree_row(TABLE_FLOOD, 10'(t));
+    end
+  endtask
+
+  // Look up a remote station in each of the 64 next-hop lanes of one tree
+  task automatic next_hop_lanes();
+    bit [11:0] service;
+    bit [3:0] tree;
+    bit [9:0] bridge;
+    bit [127:0] row;
+    int index;
+    int learned;
+
+    service = services[0];
+    tree = 4'(service_tree[service]);
+
+    // Write every next-hop lane of two bridge groups
+    for (int group = 0; group < 2; group++) begin
+      for (int sram = 0; sram < 4; sram++) begin
+        row = '0;
+        for (int lane = 0; lane < 16; lane++) begin
+          row[8 * lane +: 8] = {1'b1, 2'($urandom), 5'($urandom_range(0, LOCAL_PORTS - 1))};
+        end
+        tree_write(TABLE_NEXT_HOP,
+                   next_hop_index(tree, {group ? OTHER_BRIDGE_GROUP : LANE_BRIDGE_GROUP, 2'(sram), 4'd0}), row);
+      end
+    end
+
+    // Give each bridge an address and a station
+    learned = 0;
+    for (int lane = 0; lane < 64; lane++) begin
+      bridge = {LANE_BRIDGE_GROUP, 6'(lane)};
+      row = '0;
+      row[63:0] = {1'b1, 31'($urandom), $urandom};
+      tree_write(TABLE_BRIDGE, bridge_index(bridge), row);
+      index = add_station(service, $urandom_range(0, BANKS - 1), -1, {1'b1, bridge}, 1'b1);
+      if (index < 0) continue;
+      push_learn(station_key(index), {1'b1, bridge});
+      late_keys.push_back(station_key(index));
+      learned++;
+    end
+    send_directed();
+
+    // Look them up with no traffic to move them
+    check_late_keys();
+    drain();
+    note($sformatf("%0d remote stations looked up", learned));
+  endtask
+
+  // Fill one set of each bank with remote stations whose bridge indexes
+  // differ from way to way in every bit, plus one local station, and look
+  // each up. A second set takes the complements. A lookup that picks up
+  // another way's source bits then resolves to another bridge.
+  task automatic full_set_sources();
+    bit [11:0] service;
+    bit [9:0] bridge;
+    bit [10:0] source;
+    bit [59:0] key;
+    bit [5:0] low;
+    bit [127:0] row;
+    int slots[$];
+
+    service = services[0];
+    note("full sets of stations with differing sources in every bank");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        slots.push_back(claim_empty_slot(bank));
+        for (int w = 0; w < customers.ways; w++) begin
+          low = {3'(w), ~3'(w)};
+          if (copy == 1) low = ~low;
+          bridge = {((w + copy) % 2 == 0) ? LANE_BRIDGE_GROUP : OTHER_BRIDGE_GROUP, low};
+          if (w == 3 + copy) begin
+            source = {1'b0, 10'($urandom_range(0, LOCAL_PORTS - 1))};
+          end else begin
+            source = {1'b1, bridge};
+          end
+
+          // Give a new bridge its address
+          if (source[10] && !trees.written[TABLE_BRIDGE][bridge_index(bridge)]) begin
+            row = '0;
+            row[63:0] = {1'b1, 31'($urandom), $urandom};
+            tree_write(TABLE_BRIDGE, bridge_index(bridge), row);
+          end
+          key = new_key(slots[$], service);
+          push_learn(key, source);
+          late_keys.push_back(key);
+        end
+      end
+    end
+    send_directed();
+    check_late_keys();
+    drain();
+    foreach (slots[i]) reserved.delete(slots[i]);
+  endtask
+
+  // Run tree maintenance while every C-DA hits one entry. Lookups of a local
+  // entry read neither remote table, so an access to the SRAMs its port
+  // number would select must not wait. Four local ports select each bridge
+  // SRAM and the two next-hop SRAMs that a port below 28 can. Lookups of a
+  // remote entry hold its next-hop and bridge SRAMs, so each access there
+  // waits for one bubble.
+  task automatic maintenance_beside_lookups();
+    bit [31:0] start_counts[COUNTERS];
+    bit [31:0] end_counts[COUNTERS];
+    bit [127:0] row;
+    bit [59:0] key;
+    bit [10:0] source;
+    bit [9:0] bridge;
+    string kind;
+    bit flag;
+    int slot;
+    int way;
+    int expected;
+
+    for (int entry = 0; entry < 5; entry++) begin
+      random_knobs();
+      slot = claim_empty_slot($urandom_range(0, BANKS - 1));
+      key = new_key(slot, services[0]);
+      if (entry == 4) begin
+        kind = "remote";
+        source = {1'b1, LANE_BRIDGE_GROUP, 6'($urandom)};
+        expected = 4;
+      end else begin
+        kind = "local";
+        source = {1'b0, 5'd0, entry[0], 2'd0, 2'(entry)};
+        expected = 0;
+      end
+      bridge = source[9:0];
+      bank_add(key, source, 1'b0, flag, way);
+      note($sformatf("tree maintenance while every C-DA hits a %s entry, source index %0d", kind, bridge));
+
+      // Send every C-DA to the entry, with C-SAs that learn nothing
+      only_service = services[0];
+      storm = 1'b1;
+      storm_mac = key[47:0];
+      group_sa_per_mille = 1000;
+      run_traffic(100);
+      read_counters(start_counts);
+
+      // Access the next-hop and bridge SRAMs the index selects
+      row = {$urandom, $urandom, $urandom, $urandom};
+      tree_write(TABLE_NEXT_HOP, {bridge[5:4], SPARE_TREE, 4'd0}, row);
+      check_tree_row(TABLE_NEXT_HOP, {bridge[5:4], SPARE_TREE, 4'd0});
+      tree_write(TABLE_BRIDGE, {bridge[1:0], SPARE_BRIDGE_ROW}, row);
+      check_tree_row(TABLE_BRIDGE, {bridge[1:0], SPARE_BRIDGE_ROW});
+      read_counters(end_counts);
+      if (end_counts[CNT_BUBBLES] - start_counts[CNT_BUBBLES] != 32'(expected)) begin
+        fail($sformatf("%0d bubbles for 4 tree accesses beside lookups of a %s entry, expected %0d",
+                       end_counts[CNT_BUBBLES] - start_counts[CNT_BUBBLES], kind, expected));
+      end
+
+      late_keys.push_back(key);
+      traffic_on = 1'b0;
+      drain();
+      reserved.delete(slot);
+    end
+    random_knobs();
+  endtask
+
+  // Reserve two sets that differ in one bit and both have room for two more
+  function automatic bit pick_set_pair(int bank, int bit_index, bit first_high, int avoid, output int first,
+                                       output int second);
+    int low;
+    int high;
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      low = $urandom_range(0, SETS - 1) & ~(1 << bit_index);
+      high = low | (1 << bit_index);
+      if (low == avoid || high == avoid) continue;
+      if (reserved.exists(bank * SETS + low) || reserved.exists(bank * SETS + high)) continue;
+      if (set_fill(bank, low) >= customers.ways - 1 || set_fill(bank, high) >= customers.ways - 1) continue;
+      reserved[bank * SETS + low] = 1'b1;
+      reserved[bank * SETS + high] = 1'b1;
+      first = first_high ? high : low;
+      second = first_high ? low : high;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Decide learns while earlier writes wait in a bank's write queue behind
+  // a DA in every cycle. A turn learns a key into each set of a pair that
+  // differs in one bit, then moves the first key and relearns it. Both sets
+  // are one way short of full, so the new keys take the same way, and a
+  // queued write that is hidden, kept too long or lent to the other set
+  // gives one learn event too many. A turn queues three writes, so four
+  // turns put the first write in every entry.
+  task automatic held_writes(int bank);
+    bit [11:0] service;
+    bit [59:0] first_key;
+    bit [10:0] first_source;
+    bit [10:0] second_source;
+    bit [47:0] da;
+    int first_sets[$];
+    int second_sets[$];
+    int first;
+    int second;
+    int storm_set;
+
+    service = services[0];
+    storm_set = $urandom_range(0, SETS - 1);
+    reserved[bank * SETS + storm_set] = 1'b1;
+    da = slot_mac(service, bank, storm_set, 1'b0);
+    note($sformatf("bank %0d writes held in its write queue, for every set bit, order and entry", bank));
+
+    // Fill the sets of each pair to one free way
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      for (int order = 0; order < 2; order++) begin
+        for (int turn = 0; turn < 4; turn++) begin
+          if (!pick_set_pair(bank, bit_index, order == 1, storm_set, first, second)) begin
+            fail($sformatf("no pair of sets differing in bit %0d left in bank %0d", bit_index, bank));
+            return;
+          end
+          first_sets.push_back(first);
+          second_sets.push_back(second);
+          for (int w = set_fill(bank, first); w < customers.ways - 1; w++) begin
+            push_learn(new_key(bank * SETS + first, service), random_source());
+          end
+          for (int w = set_fill(bank, second); w < customers.ways - 1; w++) begin
+            push_learn(new_key(bank * SETS + second, service), random_source());
+          end
+        end
+      end
+    end
+    send_directed();
+    wait_cycles(SETTLE_CYCLES);
+
+    // Run the turns under a DA storm on the bank
+    random_knobs();
+    only_service = service;
+    storm = 1'b1;
+    storm_mac = da;
+    group_sa_per_mille = 1000;
+    traffic_on = 1'b1;
+    foreach (first_sets[p]) begin
+      first_key = new_key(bank * SETS + first_sets[p], service);
+      first_source = random_source();
+      second_source = other_source(first_source);
+
+      // Give the first source a bit that the second lacks
+      if ((first_source & ~second_source) == 0) {first_source, second_source} = {second_source, first_source};
+      push_directed(directed_descriptor(da, first_key, first_source));
+      push_directed(directed_descriptor(da, new_key(bank * SETS + second_sets[p], service), random_source()));
+      push_directed(directed_descriptor(da, first_key, second_source));
+      push_directed(directed_descriptor(da, first_key, second_source));
+      send_directed();
+      wait_cycles(HELD_WRITE_CYCLES);
+    end
+
+    // Release the sets
+    random_knobs();
+    drain();
+    foreach (first_sets[p]) begin
+      reserved.delete(bank * SETS + first_sets[p]);
+      reserved.delete(bank * SETS + second_sets[p]);
+    end
+    reserved.delete(bank * SETS + storm_set);
+    check_counters($sformatf("after the held writes of bank %0d", bank));
+  endtask
+
+  // Tree rows, maintenance beside lookups and held bank writes
+  task automatic test_tables();
+    start_run(1'b1);
+    run_traffic(200);
+
+    note("rows of every tree SRAM and their complements");
+    sram_rows();
+    note("every flood row");
+    flood_rows();
+    drain();
+
+    note("remote stations in every next-hop lane");
+    next_hop_lanes();
+    full_set_sources();
+    maintenance_beside_lookups();
+    for (int bank = 0; bank < BANKS; bank++) held_writes(bank);
+
+    check_late_keys();
+    drain();
+    check_counters("end of tables");
+  endtask
+
   // Sustained traffic, throughput and latency
   task automatic test_workload();
     longint first_accepted;
@@ -2249,6 +2588,10 @@ module crinoid_fdb_tb;
       "aging": begin
         watchdog_cycles = 60000;
         test_aging();
+      end
+      "tables": begin
+        watchdog_cycles = 100000;
+        test_tables();
       end
       "testmode": begin
         watchdog_cycles = 20000;

@@ -61,4 +61,31 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
 }
 
+# Trim the rows of the west bank channel away from the spine
+# The placer put the descriptor register beside the west pins, where its
+# 128 bits, their scan links and their buffers overflowed the 10.9 um
+# channel. Only the channel's last ingress_reach um before the spine keeps
+# rows, so the descriptor bus runs through the channel as plain wires.
+set ingress_reach 60.0
+lassign $plan_bank_channel channel_south channel_north
+set channel_cut [expr {round(([lindex $plan_spine 0] - $ingress_reach) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($channel_south * $dbu) || [$box yMax] > round($channel_north * $dbu)} continue
+  if {[$box xMin] >= $channel_cut} continue
+  set site [$row getSite]
+  lassign [$row getOrigin] origin_x origin_y
+  set skip [expr {($channel_cut - $origin_x + [$site getWidth] - 1) / [$site getWidth]}]
+  set sites [expr {[$row getSiteCount] - $skip}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site [expr {$origin_x + $skip * [$site getWidth]}] $origin_y $orient HORIZONTAL $sites $spacing
+}
+
+# Block placement where rows were trimmed, since global placement ignores rows
+odb::dbBlockage_create $block 0 [expr {round($channel_south * $dbu)}] $channel_cut [expr {round($channel_north * $dbu)}]
+odb::dbBlockage_create $block $strip_x $y2 [$die xMax] $strip_top
+
 write_db $top_build/keepout.odb

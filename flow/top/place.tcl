@@ -132,7 +132,9 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 
 # Legalize and repair setup
-detailed_placement
+# The descriptor register crowds the short stretch of the west channel that
+# keeps rows, so cells may move further than the default to find a site.
+detailed_placement -max_displacement {2000 400}
 puts "place: repair timing"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

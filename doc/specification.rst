@@ -420,6 +420,45 @@ which measured 54.0% in the bank and 52.0% in the tree. The top outline
 derived from the partitions, the 10.9 um channels, a 30.4 um spine and an
 8.9 um egress strip is n = 1056 rows, 456.192 x 285.120 um.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ``ce51795``. From then on an RTL change cites
+the report, review finding or failing test that calls for it, and CI runs
+coverage as well as the bench and its mutants.
+
+At freeze the partitions keep the cores of their first placement, on which
+the project's own check measures 54.0% in the bank (17,984 um2 core,
+135.378 x 137.160 um die) and 52.0% in the tree (29,706 um2 core,
+134.082 x 227.340 um die). The top outline follows from them, with the
+channels, the spine and the egress strip, on the row and site grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Width (um)
+   * - Edge margin
+     - 2.052
+   * - ``u_bank0`` and ``u_bank2``
+     - 135.378
+   * - Spine
+     - 30.942
+   * - ``u_bank1`` and ``u_bank3`` (MY)
+     - 135.378
+   * - Channel west of the tree
+     - 10.800
+   * - ``u_tree``
+     - 134.082
+   * - Egress strip
+     - 14.472
+
+The rows hold 2.112 um below the banks, two banks of 137.160 um with a
+10.872 um channel between them, and 2.136 um above. The die is n = 1072 rows
+of 0.27 um by 8n sites of 0.054 um, 463.104 x 289.440 um (1.6:1), an area of
+134,041 um2. The spine takes what the row length leaves after the banks, the
+tree and a 14.5 um egress strip sized for its logic at 30% utilization.
+
 Budget record
 ~~~~~~~~~~~~~
 

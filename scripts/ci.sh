@@ -31,7 +31,7 @@ signoff_step() {
 }
 
 mkdir -p build
-step function signoff_step function signoff run signoff/crinoid_fdb.toml -j 8 --only lock,design,bench,mutants
+step function signoff_step function signoff run signoff/crinoid_fdb.toml -j 8 --only lock,design,bench,mutants,coverage
 step four_state bash scripts/four_state.sh
 step bank_place make bank-place
 step bank_targets make bank-check

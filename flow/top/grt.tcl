@@ -20,12 +20,11 @@ report_top_timing grt_before
 # Repair on the routed estimates, with the margins and modes of the tree stage
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-use_mode flow
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 30} message]} {
   puts "grt: hold repair stopped: $message"
 }
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 

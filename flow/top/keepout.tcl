@@ -48,9 +48,13 @@ foreach row [$block getRows] {
 source $top_build/floorplan_plan.tcl
 set strip_x [expr {round([lindex $plan_egress 0] * $dbu)}]
 set strip_top [expr {[$die yMax] - round(($result_pin_span + 2 * $edge_margin) * $dbu)}]
+set strip_low [$die yMax]
+set strip_high 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] <= $strip_x || [$box yMax] > $strip_top || [$box yMin] < $y2} continue
+  set strip_low [expr {min($strip_low, [$box yMin])}]
+  set strip_high [expr {max($strip_high, [$box yMax])}]
   set site [$row getSite]
   set origin [$row getOrigin]
   set sites [expr {($strip_x - [lindex $origin 0]) / [$site getWidth]}]
@@ -69,10 +73,14 @@ foreach row [$block getRows] {
 set ingress_reach 60.0
 lassign $plan_bank_channel channel_south channel_north
 set channel_cut [expr {round(([lindex $plan_spine 0] - $ingress_reach) * $dbu)}]
+set channel_low [$die yMax]
+set channel_high 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < round($channel_south * $dbu) || [$box yMax] > round($channel_north * $dbu)} continue
   if {[$box xMin] >= $channel_cut} continue
+  set channel_low [expr {min($channel_low, [$box yMin])}]
+  set channel_high [expr {max($channel_high, [$box yMax])}]
   set site [$row getSite]
   lassign [$row getOrigin] origin_x origin_y
   set skip [expr {($channel_cut - $origin_x + [$site getWidth] - 1) / [$site getWidth]}]
@@ -84,8 +92,8 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site [expr {$origin_x + $skip * [$site getWidth]}] $origin_y $orient HORIZONTAL $sites $spacing
 }
 
-# Block placement where rows were trimmed, since global placement ignores rows
-odb::dbBlockage_create $block 0 [expr {round($channel_south * $dbu)}] $channel_cut [expr {round($channel_north * $dbu)}]
-odb::dbBlockage_create $block $strip_x $y2 [$die xMax] $strip_top
+# Block placement over the trimmed rows, since global placement ignores rows
+odb::dbBlockage_create $block 0 $channel_low $channel_cut $channel_high
+odb::dbBlockage_create $block $strip_x $strip_low [$die xMax] $strip_high
 
 write_db $top_build/keepout.odb

@@ -17,21 +17,21 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup in func, then hold in the flow's mode, at both corners
-# Setup is repaired against func, since the flow's mode would time scan_en's
-# fan-out at 1 GHz. Hold is repaired without margin and up to a buffer limit:
-# at a margin of 20 ps the shift paths between clock-gate branches took 4,071
-# buffers, and legalizing them in the egress strip failed (DPL-0036).
+# Repair setup and hold in func, at both corners
+# The flow's own mode would time scan_en's fan-out at 1 GHz, and its shift
+# paths between clock-gate branches, which differ by up to 250 ps, took 9,542
+# hold buffers that could not all be legalized (DPL-0036). Shift-mode hold
+# is left to a scan order that follows the clock tree. Hold is repaired
+# without margin and up to a buffer limit.
 repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
-use_mode flow
 if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 30} message]} {
   puts "repair: hold repair stopped: $message"
 }
 
 # Legalize and join the new cells to the grid
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect

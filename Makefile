@@ -39,6 +39,18 @@ early-top: top-early
 # Placement of every level
 flow-place: bank-place tree-place top-place
 
+# Every level to GDS, its whole sign-off run, then the own checks; every step
+# runs and the target fails if any of them failed
+signoff: bank-gds tree-gds bank-views tree-views top-gds
+	@failed=""; \
+	for level in fdb_bank fdb_tree crinoid_fdb; do \
+	  signoff run signoff/$$level.toml -j 8 || failed="$$failed $$level"; \
+	done; \
+	for check in scan-shift flat-timing check-vt-share four-state check-top; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: failed:$${failed:- none}"; [ -z "$$failed" ]
+
 include flow/partitions.mk
 include flow/top.mk
 include flow/flat.mk

@@ -80,8 +80,11 @@ or flow run that covers it.
        misses the drop along them between the top's via stacks.
      - moderate
      - The top's M9 pitch over partitions is 40 um or less, and each
-       partition's IR run is fed only at the top's via points.
-     - partition and top IR runs (not run yet)
+       partition's IR run is fed only at the top's M6 to M7 vias
+       (``make top-sources``). Fed that way at the top's first M7 pitch of
+       40 um the bank's VDD dropped 3.7%, so M7 runs at 10 um for each rail.
+     - partition IR runs of the whole sign-off runs: bank 0.40%, tree 0.63%
+       against 1%; the top's IR run is in its own sign-off run
    * - R9
      - 460 / 288 is not 1.6, and 460.8 um is not on the site grid.
      - moderate
@@ -109,7 +112,9 @@ or flow run that covers it.
      - moderate
      - The top's IR run draws each partition's own total power (SRAMs, logic
        and clock) at the partition's supply pins.
-     - top IR run (not run yet)
+     - the top's IR run in its sign-off run, which adds each partition's own
+       run's power at its supply pins (signoff's default for a hardened
+       block)
    * - R13
      - Software reads a set, finds a key absent and a way free, and writes
        that way while an SA learn of the same key lands there, leaving two

@@ -91,3 +91,49 @@ the last column.
      - 0 (router), drc pass
      - 58% utilization
      - ``bank_route_1.rst``
+   * - fdb_bank 4 (bench and IR feed points updated)
+     - whole sign-off run, SIGNOFF PASS
+     - +77.6 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 57.7% utilization, 23,640 cells
+     - ``runs/signoff.csv``
+   * - fdb_tree 4 (bench and IR feed points updated)
+     - whole sign-off run, SIGNOFF PASS
+     - +112.0 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 0
+     - 0 (router), drc pass
+     - 52.8% utilization, 12,955 cells
+     - ``runs/signoff.csv``
+   * - crinoid_fdb 8 to 11, routed partition views
+     - clock tree and repair
+     - -392.9 to -45.8 (repair, func)
+     - -14,371.8 to -2,268.4
+     - -361 to -0.5
+     - -
+     - -
+     - 463.104 x 289.440 um
+     - ``top_cts_1.rst``
+   * - crinoid_fdb 12
+     - global route stopped after 30 minutes
+     - -45.8 (repair, func)
+     - -2,268.4
+     - -0.5
+     - 10,679 gcells over, 108 nets across the tree
+     - -
+     - 463.104 x 289.440 um
+     - ``top_grt_1.rst``
+   * - crinoid_fdb 13 to 16
+     - global route stopped after 10 to 25 minutes
+     - -159.5 to -116.1 (repair, func)
+     - -5,367.0 to -655.7
+     - -16.9 to -76.6
+     - 2,120, 5,728, then 11,690 gcells over, bank channels and over u_bank1
+     - -
+     - 463.104 x 289.440 um
+     - ``top_grt_2.rst``
+

@@ -65,35 +65,79 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
 }
 
-# Trim the rows of the west bank channel away from the spine
+# Trim the rows of the west bank channel between the pins and the spine
 # The placer put the descriptor register beside the west pins, where its
 # 128 bits, their scan links and their buffers overflowed the 10.9 um
-# channel. Only the channel's last ingress_reach um before the spine keeps
-# rows, so the descriptor bus runs through the channel as plain wires.
+# channel. Rows stay only within pin_reach um of the pins, for the input
+# buffers, and within ingress_reach um of the spine, so the descriptor bus
+# runs through the rest of the channel as plain wires. Trimmed up to the pins,
+# the input buffers were pushed far off and their wires overflowed the west
+# edge.
+set pin_reach 12.0
 set ingress_reach 60.0
 lassign $plan_bank_channel channel_south channel_north
+set channel_start [expr {round($pin_reach * $dbu)}]
 set channel_cut [expr {round(([lindex $plan_spine 0] - $ingress_reach) * $dbu)}]
 set channel_low [$die yMax]
 set channel_high 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < round($channel_south * $dbu) || [$box yMax] > round($channel_north * $dbu)} continue
-  if {[$box xMin] >= $channel_cut} continue
+  if {[$box xMin] >= $channel_start} continue
   set channel_low [expr {min($channel_low, [$box yMin])}]
   set channel_high [expr {max($channel_high, [$box yMax])}]
   set site [$row getSite]
+  set width [$site getWidth]
   lassign [$row getOrigin] origin_x origin_y
-  set skip [expr {($channel_cut - $origin_x + [$site getWidth] - 1) / [$site getWidth]}]
-  set sites [expr {[$row getSiteCount] - $skip}]
   set name [$row getName]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
+  set total [$row getSiteCount]
+  set west_sites [expr {($channel_start - $origin_x) / $width}]
+  set east_skip [expr {($channel_cut - $origin_x + $width - 1) / $width}]
+  set channel_west_end [expr {$origin_x + $west_sites * $width}]
+  set channel_east_start [expr {$origin_x + $east_skip * $width}]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site [expr {$origin_x + $skip * [$site getWidth]}] $origin_y $orient HORIZONTAL $sites $spacing
+  odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
+  odb::dbRow_create $block $name $site [expr {$origin_x + $east_skip * $width}] $origin_y $orient HORIZONTAL \
+    [expr {$total - $east_skip}] $spacing
+}
+
+# Trim the rows of the east bank channel
+# It carries the tree's 420 signals from the spine to the tree's channel, and
+# cells placed in it took the tracks they need. It keeps no rows at all.
+set east_start [expr {round([lindex $plan_spine 1] * $dbu)}]
+set east_end [expr {round([lindex $plan_origin(u_tree) 0] * $dbu) - round($plain_channel * $dbu)}]
+set east_low [$die yMax]
+set east_high 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < round($channel_south * $dbu) || [$box yMax] > round($channel_north * $dbu)} continue
+  if {[$box xMax] <= $east_start || [$box xMin] >= $east_end} continue
+  set east_low [expr {min($east_low, [$box yMin])}]
+  set east_high [expr {max($east_high, [$box yMax])}]
+  set site [$row getSite]
+  set width [$site getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set total [$row getSiteCount]
+  odb::dbRow_destroy $row
+  if {$origin_x < $east_start} {
+    set sites [expr {($east_start - $origin_x) / $width}]
+    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing
+  }
+  set skip [expr {($east_end - $origin_x + $width - 1) / $width}]
+  if {$skip < $total} {
+    odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $skip * $width}] $origin_y $orient HORIZONTAL \
+      [expr {$total - $skip}] $spacing
+  }
 }
 
 # Block placement over the trimmed rows, since global placement ignores rows
-odb::dbBlockage_create $block 0 $channel_low $channel_cut $channel_high
+odb::dbBlockage_create $block $east_start $east_low $east_end $east_high
+odb::dbBlockage_create $block $channel_west_end $channel_low $channel_east_start $channel_high
 odb::dbBlockage_create $block $strip_x $strip_low [$die xMax] $strip_high
 
 write_db $top_build/keepout.odb

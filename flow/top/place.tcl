@@ -142,8 +142,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # Clear the slew and load limits that timing repair left, then legalize
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-detailed_placement
-check_placement
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
 
 write_db $top_build/placed.odb
 

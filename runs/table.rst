@@ -137,3 +137,30 @@ the last column.
      - 463.104 x 289.440 um
      - ``top_grt_2.rst``
 
+   * - crinoid_fdb 17, branch balancing and channel buffers
+     - global route, three iterations only
+     - -108.1 (repair, func)
+     - -
+     - -4.5 (repair), 9,110 hold buffers
+     - 130,305 gcells over, spine packed solid
+     - -
+     - 463.104 x 289.440 um
+     - ``top_grt_3.rst``
+   * - crinoid_fdb 18, density 0.55, routability, hold cells
+     - global route stopped after 30 iterations
+     - -55.3 (repair, func)
+     - -4,716.1
+     - -6.0 (repair), 4,800 hold buffers
+     - 1,618 gcells over, west edge and three nets over u_bank1
+     - -
+     - 463.104 x 289.440 um
+     - ``top_grt_3.rst``
+   * - crinoid_fdb 19, west margin rows trimmed, clock nets led
+     - global route converged (0 over); hold repair stopped (DPL-0036)
+     - -107.4 (global route, func)
+     - -3,818.4
+     - -92.5 (global route)
+     - 0
+     - -
+     - 463.104 x 289.440 um
+     - ``top_grt_3.rst``

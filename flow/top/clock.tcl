@@ -75,3 +75,17 @@ proc use_mode {mode} {
   read_sdc constraints/crinoid_fdb.sdc
   puts "Constraints of mode $mode"
 }
+
+# Hold repair with the kit's hold buffers
+# The platform's dont-use list bars HB1xp67 to HB4xp67 with the other
+# fractional cells. Each gives several times a BUFx2's delay in the same
+# area, so the top's nine thousand hold buffers, which packed the middle of
+# the spine, shrink to a fraction. They are freed for hold repair only.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {stage} {
+  unset_dont_use $::hold_cells
+  if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 30} message]} {
+    puts "$stage: hold repair stopped: $message"
+  }
+  set_dont_use $::hold_cells
+}

@@ -148,6 +148,75 @@ set ::clock_tree_built 1
 read_sdc constraints/crinoid_fdb.sdc
 report_partition_clocks cts_trunk
 
+# Balance the top's own branches
+# The builder's register tree spans the spine and the egress strip, and the
+# wire buffers that its long wires need are not balanced: after the fourth
+# attempt's tree the free registers spread from 717 to 805 ps at SS and the
+# gated ones started at 540, which took 9,693 hold buffers, mostly on scan
+# links between branches. Each branch, a clock gate with everything below it
+# or else a leaf buffer, gets a chain of buffers ahead of it to bring its
+# registers' mean arrival up to the late end of the tree. Scan links between
+# branches then see the leaves' own spread only.
+set branch_stage_ps 23.0
+set max_branch_stages 12
+proc clock_branch_input {pin} {
+  # The clock pin's branch: the furthest clock gate above it, or its leaf driver
+  set net [get_nets -of_objects $pin]
+  set branch ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} break
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    if {[string match ICG* $cell]} {
+      set branch [get_full_name $inst]/CLK
+      set net [get_nets -of_objects [get_pins [get_full_name $inst]/CLK]]
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      if {$branch eq "" && $depth == 0} { set branch [get_full_name $inst]/A }
+      set net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+    } else {
+      break
+    }
+  }
+  return $branch
+}
+proc balance_branches {pass {target ""}} {
+  global branch_stage_ps max_branch_stages
+  estimate_parasitics -placement
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set sums {}
+  set arrivals {}
+  dict for {pin corners} $registers {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    lappend arrivals $time
+    set branch [clock_branch_input [get_pins [get_full_name $pin]]]
+    if {$branch eq ""} continue
+    dict lappend sums $branch $time
+  }
+  set arrivals [lsort -real $arrivals]
+  if {$target eq ""} {
+    set target [lindex $arrivals [expr {int(0.95 * ([llength $arrivals] - 1))}]]
+  }
+  set delayed 0
+  set added 0
+  dict for {branch times} $sums {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set stages [expr {min($max_branch_stages, int(floor(($target - $mean) / $branch_stage_ps + 0.5)))}]
+    if {$stages <= 0} continue
+    set pin [get_pins $branch]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    regsub -all {[^A-Za-z0-9_]} $branch {_} tag
+    delay_loads [get_nets -of_objects $pin] $pin $stages $location branch_delay_${pass}_$tag
+    incr delayed
+    incr added $stages
+  }
+  puts [format "cts: branch pass %d: target %.1f ps, spread %.1f to %.1f ps; %d branches delayed by %d stages" \
+    $pass $target [lindex $arrivals 0] [lindex $arrivals end] $delayed $added]
+  detailed_placement
+  return $target
+}
+
 # Balance the top's registers against the banks', then the tree's
 # Whichever side comes early gets a chain of buffers ahead of its tree: the
 # top's own tree at the port, or the banks' branch at the spine. The tree
@@ -160,6 +229,13 @@ proc delay_loads {net loads stages location name} {
     set net [get_nets -of_objects [lindex $loads 0]]
   }
 }
+# A second pass, to the first pass's target, tops up the branches whose
+# chains came out short
+set target [balance_branches 1]
+balance_branches 2 $target
+estimate_parasitics -placement
+report_partition_clocks cts_branches
+
 set bank_arrival 0.0
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   set bank_arrival [expr {$bank_arrival + [partition_register_arrival $name slow] / 4}]

@@ -135,7 +135,31 @@ foreach row [$block getRows] {
   }
 }
 
+# Trim the rows of the west edge margin beside u_bank0 and u_bank2
+# The margin's short rows took the descriptor's buffers that found no site in
+# the channel's pocket, and their wires ran along the edge, where few
+# vertical tracks are free: 650 gcells over at x 0 to 20 um in the sixth
+# global route. Only the channel keeps rows west of the banks.
+set bank_west [expr {round([lindex $plan_origin(u_bank2) 0] * $dbu)}]
+set pocket_south [expr {round($channel_south * $dbu)}]
+set pocket_north [expr {round($channel_north * $dbu)}]
+set margin_rows 0
+set margin_low [$die yMax]
+set margin_high [$die yMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $bank_west} continue
+  if {[$box yMin] >= $pocket_south && [$box yMax] <= $pocket_north} continue
+  set margin_low [expr {min($margin_low, [$box yMin])}]
+  set margin_high [expr {max($margin_high, [$box yMax])}]
+  odb::dbRow_destroy $row
+  incr margin_rows
+}
+puts "keepout: $margin_rows rows of the west edge margin trimmed"
+
 # Block placement over the trimmed rows, since global placement ignores rows
+odb::dbBlockage_create $block [$die xMin] $margin_low $bank_west $pocket_south
+odb::dbBlockage_create $block [$die xMin] $pocket_north $bank_west $margin_high
 odb::dbBlockage_create $block $east_start $east_low $east_end $east_high
 odb::dbBlockage_create $block $channel_west_end $channel_low $channel_east_start $channel_high
 odb::dbBlockage_create $block $strip_x $strip_low [$die xMax] $strip_high

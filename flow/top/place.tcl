@@ -13,8 +13,14 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # Global placement
+# At a target density of 0.80 the middle of the spine, between the bank pin
+# fields and the bank channel's mouth, was packed solid once the clock tree
+# and the hold buffers came in, while both ends of the spine stayed empty, and
+# global routing overflowed there and over the banks beside it. A lower
+# target leaves room for the later cells, and routability-driven placement
+# spreads the cells where the estimated wires crowd.
 puts "place: global placement"
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Trace a clock net back through buffers and clock gates to its port
 proc clock_root {net} {

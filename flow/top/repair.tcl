@@ -26,9 +26,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 30} message]} {
-  puts "repair: hold repair stopped: $message"
-}
+repair_hold repair
 
 # Legalize and join the new cells to the grid
 detailed_placement -max_displacement {2000 400}

@@ -63,7 +63,7 @@ set mesh_pitch 40.0
 set tap_distance 25
 
 # Placement
-set place_density 0.80
+set place_density 0.55
 set max_fanout 32
 set max_wire_length 100
 set scan_band 10.0

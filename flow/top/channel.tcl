@@ -1,0 +1,105 @@
+# Lead the spine's nets to the tree through the bank channel
+
+# Every net between the spine and the tree must cross the east bank column in
+# the channel between u_bank1 and u_bank3, since no horizontal layer is free
+# over a bank. Global routing searches a net's own bounding box first, and a
+# net whose ends all lie north or south of the channel was routed straight
+# over u_bank1 (44 nets, 11,690 gcells over in the fourth attempt). Each such
+# net gets a buffer in the tree's channel at the bank channel's height, which
+# puts the channel inside the bounding box of both its halves. The buffer
+# drives the far side's loads. It is not set dont_touch, since the repairs
+# then stop on it (RSZ-3006); timing repair runs without buffer removal.
+# Buffers placed by the repairs follow straight Steiner wires, so this runs
+# after each repair, ahead of the global route that follows it. Clock nets
+# are led the same way: two wire buffers of the clock trunk, placed by the
+# tree stage in the tree's channel, ran to the spine straight over u_bank1.
+proc lead_through_channel {tag} {
+  global plan_spine plan_bank_channel plan_origin plain_channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west_x [expr {round([lindex $plan_spine 1] * $dbu)}]
+  set tree_x [expr {round([lindex $plan_origin(u_tree) 0] * $dbu)}]
+  set east_x [expr {$tree_x - round($plain_channel * $dbu)}]
+  lassign $plan_bank_channel south north
+  set south [expr {round($south * $dbu)}]
+  set north [expr {round($north * $dbu)}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set west {}
+    set east {}
+    set driver_side ""
+    set low ""
+    set high ""
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [$iterm getBBox] [expr {[$iterm isOutputSignal] ? "driver" : $iterm}]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getBBox] [expr {[$bterm getIoType] eq "INPUT" ? "driver" : ""}]
+    }
+    foreach {box name} $terms {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set low [expr {$low eq "" ? $y : min($low, $y)}]
+      set high [expr {$high eq "" ? $y : max($high, $y)}]
+      set side [expr {$x < $west_x ? "west" : ($x >= $east_x ? "east" : "")}]
+      if {$side eq ""} continue
+      if {$name eq "driver"} {
+        set driver_side $side
+      } elseif {$name ne ""} {
+        lappend $side $name
+      }
+    }
+    # A two-pin net whose box holds the channel's height finds the channel by
+    # itself. A larger net is routed as two-pin pieces of its Steiner tree, so
+    # one that crosses gets a buffer whatever its box: test_mode, from a port
+    # under u_bank3, took the straight way over u_bank1 to the tree.
+    if {[llength $terms] == 4 && $low <= $north && $high >= $south} continue
+    if {$driver_side in {west ""} && [llength $east] && [llength $west]} {
+      lappend nets [list [$net getName] $east [$net getSigType]]
+    } elseif {$driver_side eq "west" && [llength $east]} {
+      lappend nets [list [$net getName] $east [$net getSigType]]
+    } elseif {$driver_side eq "east" && [llength $west]} {
+      lappend nets [list [$net getName] $west [$net getSigType]]
+    }
+  }
+
+  # Spread the buffers over the tree channel's rows at the bank channel's height
+  set columns 4
+  set rows [expr {max(1, int(ceil([llength $nets] / double($columns))))}]
+  set margin [expr {round(1.5 * $dbu)}]
+  set x_step [expr {($tree_x - $east_x - 2 * $margin) / $columns}]
+  set y_step [expr {($north - $south - 2 * $margin) / $rows}]
+  set index 0
+  set clock_nets 0
+  foreach item $nets {
+    lassign $item name loads type
+    set x [expr {$east_x + $margin + ($index % $columns) * $x_step}]
+    set y [expr {$south + $margin + ($index / $columns) * $y_step}]
+    set buffer channel_${tag}_$index
+    set master [[ord::get_db] findMaster [expr {$type eq "CLOCK" ? $::clock_buffer : $::waypoint_cell}]]
+    # Built in the database, since the timer's pin names do not take the
+    # escaped brackets of the netlist's names
+    set net [$block findNet $name]
+    set inserted [odb::dbInst_create $block $master $buffer]
+    set output [odb::dbNet_create $block $buffer]
+    $output setSigType [$net getSigType]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inserted findITerm A] connect $net
+    [$inserted findITerm Y] connect $output
+    $inserted setLocation $x $y
+    $inserted setPlacementStatus PLACED
+    if {$type eq "CLOCK"} {
+      # A trunk or upper branch of the clock: the buffer adds one stage to
+      # everything below it, which the stage's clock report shows
+      incr clock_nets
+    }
+    incr index
+  }
+  puts "channel: $index nets between the spine and the tree led through the bank channel ($tag), $clock_nets of them clock nets"
+}
+set waypoint_cell BUFx6f_ASAP7_75t_L

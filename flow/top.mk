@@ -56,7 +56,7 @@ define top_stage
 	@grep -h "^$(1):" $(TOP_BUILD)/logs/$(1).log || true
 endef
 
-.PHONY: top-gds top-signoff top-cts top-repair top-grt top-route top-eco top-final
+.PHONY: top-gds top-signoff top-cts top-repair top-grt top-route top-eco top-final top-picture-final
 .PHONY: top-force top-synth top-abstracts top-floorplan top-partitions top-pins \
         top-keepout top-pdn top-scan top-place top-report top-picture check-top \
         check-top-selftest top-early
@@ -126,7 +126,7 @@ TOP_PREVIOUS_final := route
 TOP_EXTRA_place := flow/top/timing.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_EXTRA_cts := flow/top/timing.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_EXTRA_repair := $(TOP_EXTRA_cts)
-TOP_EXTRA_grt := $(TOP_EXTRA_cts)
+TOP_EXTRA_grt := $(TOP_EXTRA_cts) flow/top/channel.tcl
 TOP_EXTRA_eco := $(TOP_EXTRA_cts)
 TOP_EXTRA_final := $(TOP_EXTRA_cts)
 
@@ -180,6 +180,13 @@ top-picture: $(TOP_BUILD)/placed.odb
 	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -threads 1 -exit flow/top/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 	@grep -h "^picture:" $(TOP_BUILD)/logs/picture.log
+
+# Routed picture, with the signal wires, from the final database
+top-picture-final: $(TOP_BUILD)/final.odb
+	@$(TOP_ENV) PICTURE_ODB=$(TOP_BUILD)/final.odb PICTURE_WIRES=1 PICTURE=doc/images/crinoid_fdb_final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads 1 -exit flow/top/picture.tcl \
+	  > $(TOP_BUILD)/logs/picture_final.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture_final.log; exit 1; }
+	@grep -h "^picture:" $(TOP_BUILD)/logs/picture_final.log
 
 # Floorplan targets
 TOP_CHECK_ODB ?= $(TOP_BUILD)/placed.odb

@@ -30,6 +30,31 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
+# A routed wire's shapes as {routing level, layer, x1, y1, x2, y2}, a via by its
+# bottom layer. The wire's own box comes back as a type that Tcl cannot read.
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_shapes {wire} {
+  global path_itr wire_path path_shape
+  set shapes {}
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      lappend shapes [list [$layer getRoutingLevel] [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 # Area of the union of rectangles {x1 y1 x2 y2}, clipped to a box
 proc covered_area {rects x1 y1 x2 y2} {
   set xs [list $x1 $x2]
@@ -118,10 +143,13 @@ foreach net [$block getNets] {
       if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 7 && [overlaps $shape $kx1 $ky1 $kx2 $ky2]} { incr wires }
     }
   }
+  # Routed wires, shape by shape
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set bbox [$wire getBBox]
-    if {$bbox ne "NULL" && [overlaps $bbox $kx1 $ky1 $kx2 $ky2]} { incr wires }
+    foreach item [wire_shapes $wire] {
+      lassign $item level name x1 y1 x2 y2
+      if {$level >= 1 && $level <= 7 && $x1 < $kx2 && $x2 > $kx1 && $y1 < $ky2 && $y2 > $ky1} { incr wires }
+    }
   }
 }
 if {$wires} { lappend problems "$wires wires on M1 to M7 inside" }
@@ -250,9 +278,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
-    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-      lappend problems "[$net getName] routed on [[$shape getTechLayer] getName]"
+  foreach item [wire_shapes $wire] {
+    lassign $item level name
+    if {$level > $top_signal} {
+      lappend problems "[$net getName] routed on $name"
       break
     }
   }

@@ -83,7 +83,7 @@ proc lead_through_channel {tag} {
     # escaped brackets of the netlist's names
     set net [$block findNet $name]
     set inserted [odb::dbInst_create $block $master $buffer]
-    set output [odb::dbNet_create $block $buffer]
+    set output [odb::dbNet_create $block ${buffer}_out]
     $output setSigType [$net getSigType]
     foreach iterm $loads {
       $iterm disconnect

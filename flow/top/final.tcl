@@ -4,6 +4,19 @@ source flow/top/settings.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
 read_db $top_build/route.odb
+
+# Rename each net that has a cell's name, since the netlist would then declare
+# a wire and a cell under one name, which yosys refuses. The channel buffers
+# of routed databases made before the global route stage named their outputs
+# apart were built so.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from cells"
 source flow/top/timing.tcl
 source flow/top/clock.tcl
 

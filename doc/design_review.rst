@@ -84,7 +84,9 @@ or flow run that covers it.
        (``make top-sources``). Fed that way at the top's first M7 pitch of
        40 um the bank's VDD dropped 3.7%, so M7 runs at 10 um for each rail.
      - partition IR runs of the whole sign-off runs: bank 0.40%, tree 0.63%
-       against 1%; the top's IR run is in its own sign-off run
+       against 1%; the top's IR run, fed at its bump points, fails: VDD
+       3.90%, VSS 4.88% against 2% (top sign-off run, crinoid_fdb 20,
+       ``runs/top_route_1.rst``), listed in ``signoff/pending``
    * - R9
      - 460 / 288 is not 1.6, and 460.8 um is not on the site grid.
      - moderate
@@ -114,7 +116,9 @@ or flow run that covers it.
        and clock) at the partition's supply pins.
      - the top's IR run in its sign-off run, which adds each partition's own
        run's power at its supply pins (signoff's default for a hardened
-       block)
+       block): run in crinoid_fdb 20 with 259 mW in all (the IR run's log),
+       each bank at 44.8 mW and the tree at 57.9 mW of their own runs; the
+       drop fails its limit (row R8)
    * - R13
      - Software reads a set, finds a key absent and a way free, and writes
        that way while an SA learn of the same key lands there, leaving two

@@ -224,7 +224,11 @@ and clock gates get a balanced tree from the same port. The top's tree is then
 delayed by whole buffer stages until its registers' mean arrival equals that of
 the banks' registers (pin arrival plus the insertion that the bank's view
 gives), and the tree partition's branch is delayed the same way, so every
-level's registers are clocked together. Inside a partition the SRAM clock pins
+level's registers are clocked together. Before that, each branch of the top's
+tree (a clock gate with all below it, or a leaf buffer) is delayed by whole
+buffer stages until its registers' mean arrival reaches the 95th percentile of
+all the top's registers, since the tree builder balances gated against free
+branches coarsely. Inside a partition the SRAM clock pins
 hang on the register tree. ``hclk`` reaches only the AHB slave and its side of
 the handshake. The clock gates are ``ICGx1`` cells behind the
 ``fdb_clock_gate`` wrapper, with the test enable driven by ``scan_en``. A
@@ -304,6 +308,14 @@ the east edge. Over a partition only the vertical M7 is free and the keep-out
 closes the way south of the tree, so the result bus runs through the channel
 north of the tree, and the egress strip holds cells only beside the result
 pins. The AHB block sits at the north end of the spine under the AHB pins.
+
+Every signal between the spine and the tree crosses the east bank column in
+the channel between ``u_bank1`` and ``u_bank3``, which keeps no rows. The
+global route stage puts a buffer in the tree's channel at that channel's
+height on each such net that would otherwise be routed as a piece lying north
+or south of it, so that global routing leads it through the channel. The
+west channel keeps rows only within 12 um of the descriptor pins and 60 um of
+the spine, and the edge margin beside the west banks keeps none.
 
 The PLL keep-out is 40 x 40 um at the south-east corner. It holds no cells and
 no routing on M1 to M7. No bank overlaps it, and plain channels between

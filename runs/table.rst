@@ -164,3 +164,12 @@ the last column.
      - -
      - 463.104 x 289.440 um
      - ``top_grt_3.rst``
+   * - crinoid_fdb 20, detailed route, final, GDS, whole sign-off run
+     - sign-off run, FAIL (slack, electrical, clocks, ir)
+     - -141.8 (sign-off)
+     - -5,734
+     - -104.9 (sign-off)
+     - 0
+     - 0 (router), drc pass (273 of 1,363 windows)
+     - 463.104 x 289.440 um, 140,972 cells in all levels
+     - ``top_route_1.rst``

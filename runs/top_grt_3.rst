@@ -89,5 +89,11 @@ Seventh attempt
   setup repair after global routing runs with ``-skip_buffer_removal``.
 
 Result: 303 nets led through the channel, 7 of them clock nets; global
-routing reached 0 gcells over after three of its iterations (22 s). The
-figures after the stage's repairs are in ``table.rst`` (crinoid_fdb 19).
+routing reached 0 gcells over after three of its iterations (22 s). After
+the stage's repairs, 42 more nets were led through the channel and the
+incremental route kept 0 over. Setup was -107.4 ps at SS and hold -92.5 ps
+at FF in func (global route estimates): the stage's hold repair stopped at
+its first legalization, on a clock leaf buffer in the west channel's pocket
+beside the descriptor pins, where the descriptor's hold buffers had taken
+every site (DPL-0036). The route, final and sign-off of this database are in
+``top_route_1.rst``.

@@ -10,15 +10,16 @@ ASAP7 for 1.0 GHz at the slow corner, as a top level (`crinoid_fdb`) with four
 copies of a bank partition (`fdb_bank`, `u_bank0` to `u_bank3`) and one tree
 partition (`fdb_tree`, `u_tree`), 52 SRAMs in all.
 
-![Top level placed on the routed partitions' views](doc/images/crinoid_fdb_place.png)
+![Top level routed on the partitions' views, signal wires shown](doc/images/crinoid_fdb_final.png)
 
 The design is **not signed off**. Both partitions are: their whole
 `signoff` runs give SIGNOFF PASS, recorded in `runs/signoff.csv`. The top is
-placed on the partitions' routed views, with its clock tree balanced against
-the partitions' insertion and repaired, but its global route does not
-converge yet (`runs/top_grt_1.rst`, `runs/top_grt_2.rst`), so it has no
-routed database, GDS, sign-off run or flat timing. What is open is listed in
-`signoff/pending`. The RTL is frozen as of commit `ce51795` (see the
+routed to GDS on the partitions' routed views (0 router violations) and has a
+whole sign-off run, recorded in `runs/signoff.csv`, which fails on setup,
+hold, slew at the clock-gate copies' test enables, clock port skew and slew,
+and IR drop (`runs/top_route_1.rst`). Flat timing of the routed assembly
+fails by the same top paths (`runs/flat_timing.rst`). What is open is listed
+in `signoff/pending`. The RTL is frozen as of commit `ce51795` (see the
 specification's RTL freeze section). The table gives each target against the
 latest figure, with the run that made it.
 
@@ -31,22 +32,22 @@ latest figure, with the run that made it.
 | Top cells (own) | about 12,000 | 21,653 synthesized (ceiling 24,000 x 1.5) | `make top-synth` |
 | Bank utilization at freeze | 54% | 54.0% placed (`make bank-check`) | `runs/bank_place_1.rst` |
 | Tree utilization at freeze | 52% | 52.0% placed (`make tree-check`) | `runs/tree_place_1.rst` |
-| Top outline | 1.6:1 on the row and site grid | 463.104 x 289.440 um, n = 1072 | `make check-top` |
+| Top outline | 1.6:1 on the row and site grid | 463.104 x 289.440 um, n = 1072 (final database) | `check_top.tcl` on the final database |
 | Plain channels between partitions | at most 12 um | 10.80 to 10.87 um | `make check-top` |
 | PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `make check-top` |
 | Bank setup and hold, routed | met | +77.6 ps, +5.8 ps, both modes, SS and FF | bank sign-off run, PASS |
 | Tree setup and hold, routed | met | +112.0 ps, +1.7 ps, both modes, SS and FF | tree sign-off run, PASS |
 | Bank and tree DRC, LVS | clean | pass, 0 router markers | partition sign-off runs |
 | Partition IR, fed at the top's vias (R8) | 1% | bank 0.40%, tree 0.63% | partition sign-off runs |
-| Power | reported | bank 44.8 mW, tree 57.9 mW (TT, workload) | partition sign-off runs |
+| Power | reported | bank 44.8 mW, tree 57.9 mW, top's own cells 22.1 mW; 259.2 mW with four banks and the tree (TT, workload) | sign-off runs; the top's own figure summed from its power check's instance table |
 | Mutants | 85% of 30, 70% of 20 | top 30 and 20 of 20, bank 28 and 19, tree 30 and 18 | signoff mutants |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, CI |
-| Top setup and hold after repair, before routing | met | -116.1 ps at SS, -76.6 ps at FF (func, estimated wires) | `runs/top_grt_2.rst`, fourth attempt |
-| Top clock: partitions' registers against the top's | balanced | -24 to -15 ps at SS | `runs/top_grt_2.rst`, fourth attempt |
-| Top routing, IR, DRC, sign-off | met | not reached: global route does not converge | `runs/top_grt_2.rst` |
-| Flat timing across both levels | met | not run: no routed top | |
-| SLVT share | at most 28% of cells | 6.7% with the placed top (banks 6.9%, tree 17.1%, top 0.4%) | `check_vt_share.py` on the placed top |
-| Scan shift, every chain | shifts end to end | bank 4, tree 4 and top 5 chains pass (top placed) | `make scan-shift-placed` |
+| Top setup and hold, routed | met | setup -141.8 ps at SS, hold -104.9 ps at FF (func) | top sign-off run, crinoid_fdb 20 |
+| Top clock: partitions' registers against the top's | balanced | -36 to -15 ps at SS | final stage, crinoid_fdb 20 |
+| Top routing and global route | 0 violations, no overflow | 0 router violations, 0 gcells over | `runs/top_route_1.rst`, `runs/top_grt_3.rst` |
+| Top IR drop, fed at the bumps (R8) | 2% | VDD 3.90%, VSS 4.88%: not met | top sign-off run, crinoid_fdb 20 |
+| Top DRC, LVS | clean | DRC pass on the 273 of 1,363 windows that signoff samples; LVS pass (traced to the cells' pins, no LVS deck in the kit) | top sign-off run, crinoid_fdb 20 |
+| Flat timing across both levels | met | setup -141.8 ps at SS, hold -114.0 ps at FF: not met; partitions' own paths +20.2 ps and +2.5 ps or better | `make flat-timing`, `runs/flat_timing.rst` |
 
 ## Tools
 
@@ -75,6 +76,8 @@ every level. Other targets:
 | `make bank-gds`, `tree-gds`, `bank-views`, `tree-views` | a partition to GDS, and its LEF and per-corner Liberty |
 | `make bank-signoff`, `tree-signoff`, `top-signoff` | a whole sign-off run of a level |
 | `make top-gds` | the top on the routed partitions' views, to GDS |
+| `make top-eco` | a timing ECO on the routed top (beside the flow; its first run failed, see `runs/top_route_1.rst`) |
+| `make top-picture-final` | the routed layout picture |
 | `make top-sources` | the IR feed points of every level, written into `signoff/` |
 | `make bank-check`, `tree-check`, `check-top` | the floorplan, pin, layer and scan checks on a placed level |
 | `make scan-shift` | the scan shift simulation of every chain of every level |
@@ -89,7 +92,7 @@ Each own check has a selftest that must see it fail on the bad inputs in
 Every stage is redone when the content of its inputs changes. Build results go
 to `build/`, which may be a link to a folder outside the checkout. A full
 rebuild from a clean checkout takes hours: the partitions' detailed routes
-take about 40 and 75 minutes.
+take about 40 and 75 minutes, the top's about 70 minutes on eight threads.
 
 ## Documents
 

@@ -107,11 +107,14 @@ ECO attempt
 -----------
 
 ``make top-eco`` (``flow/top/eco.tcl``) read the routed database and its
-extraction, found 987 hold endpoints at FF and inserted few buffers, and its
+extraction, found 987 hold endpoints at FF (its log reports 3 hold buffers inserted), and its
 wire-dropping step flagged 7,404 nets but found wires on only 4 of them; the
 detailed route that followed reported about one million violations at 90% of
-its first pass and was stopped. The stage stays beside the flow, unused by
-the final stage, until the cause is found.
+its first pass and was stopped. A separate openroad run on the routed database found
+all 34,287 routed nets still wired after ``global_route -start_incremental``,
+so the wires went missing later in the stage, in the repairs or the
+legalization; the cause is not found. The stage stays beside the flow, unused
+by the final stage.
 
 What the next run needs
 -----------------------

@@ -367,8 +367,9 @@ OKAY and changes nothing, and CNT_SNAP reads 0. An address whose bits 1:0 are
 not 0 is not in the map. Only the defined bits of CTRL, CMD_ADDR, CMD_KEY_HI
 and CMD_SRC are stored, and the others read 0.
 
-A command copies its inputs when CMD is written, so writes to CMD_ADDR,
-CMD_KEY, CMD_SRC or CMD_WDATA while it is busy do not change it. FLAG and WAY
+A command copies its inputs in the cycle after CMD is written, and CMD.BUSY
+is 1 from the write on, so writes to CMD_ADDR, CMD_KEY, CMD_SRC or CMD_WDATA
+while it is busy do not change it. FLAG and WAY
 are cleared when a command starts. A BANK_READ gives FLAG = 1 and WAY = the
 way read. An ignored OP leaves CMD as it was.
 

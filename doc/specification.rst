@@ -171,7 +171,13 @@ Top
   acknowledge rises, in the cycle after. The stations keep the read select
   and the read data from crossing the channel between ``u_bank1`` and
   ``u_bank3`` twice in one cycle, which missed setup by 141.8 ps in the
-  first routed top.
+  first routed top. A write to CMD sets the busy flag and the status in its
+  access cycle, and the command engine issues the command to a bank or to the
+  tree from a station one cycle later: the decode of the write reached the
+  request gate, the bank command registers and the tree's request in one
+  cycle and crossed ``u_bank1`` up to four times (-147.9 ps at global route
+  in top run 21). Software sees no difference, since a new access needs at
+  least four cycles of the handshake.
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -561,10 +567,11 @@ RTL freeze
 
 The RTL is frozen as of commit ``ce51795``. From then on an RTL change cites
 the report, review finding or failing test that calls for it, and CI runs
-coverage as well as the bench and its mutants. One change has followed: the
-read stations of the register access (commit ``fe0ffad``), from the setup
+coverage as well as the bench and its mutants. Two changes have followed:
+the read stations of the register access (commit ``fe0ffad``), from the setup
 miss of the access port's read data on the first routed top (review rows R16
-and R19).
+and R19), and the command engine's issue station, from the setup miss of the
+command write's decode at global route in top run 21 (review row R23).
 
 At freeze the partitions keep the cores of their first placement, on which
 the project's own check measures 54.0% in the bank (17,984 um2 core,

@@ -68,6 +68,9 @@ module fdb_ctrl_cmd (
   logic [3:0]             new_op;
   logic                   start_bank;
   logic                   start_tree;
+  logic                   issue_bank;
+  logic                   issue_tree;
+  logic [3:0]             issue_op;
   logic [2:0]             bank_op;
 
   logic [12:0]            command_address;
@@ -203,13 +206,34 @@ module fdb_ctrl_cmd (
     .set  (hash_set)
   );
 
+  // Register the start of a command, and issue it in the next cycle
+  // The decode of the command write reached the request gate, the bank
+  // command registers and the tree's request in one cycle, and crossed
+  // u_bank1 up to four times on the way (top run 21 at global route). The
+  // busy flag and the status are still set in the cycle of the write, so
+  // software sees no difference, and the command reaches a bank or the
+  // tree one cycle later. The address, key, source and data registers
+  // cannot change in between, since a new access needs at least four
+  // cycles of the handshake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_bank <= 1'b0;
+      issue_tree <= 1'b0;
+      issue_op   <= '0;
+    end else begin
+      issue_bank <= start_bank;
+      issue_tree <= start_tree;
+      issue_op   <= new_op;
+    end
+  end
+
   // Issue a bank command
-  assign bank_op = (new_op == BANK_READ) ? OP_SW_READ : ((new_op == BANK_ADD) ? OP_SW_ADD : OP_SW_DELETE);
+  assign bank_op = (issue_op == BANK_READ) ? OP_SW_READ : ((issue_op == BANK_ADD) ? OP_SW_ADD : OP_SW_DELETE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_bank_valid <= 1'b0;
-    end else if (start_bank) begin
+    end else if (issue_bank) begin
       cmd_bank_valid <= 1'b1;
     end else if (cmd_bank_ready) begin
       cmd_bank_valid <= 1'b0;
@@ -224,10 +248,10 @@ module fdb_ctrl_cmd (
       cmd_bank_src    <= '0;
       cmd_bank_static <= 1'b0;
       cmd_bank_way    <= '0;
-    end else if (start_bank) begin
+    end else if (issue_bank) begin
       cmd_bank_op     <= bank_op;
-      cmd_bank_bank   <= (new_op == BANK_READ) ? command_address[1:0] : hash_bank;
-      cmd_bank_set    <= (new_op == BANK_READ) ? command_address[9:2] : hash_set;
+      cmd_bank_bank   <= (issue_op == BANK_READ) ? command_address[1:0] : hash_bank;
+      cmd_bank_set    <= (issue_op == BANK_READ) ? command_address[9:2] : hash_set;
       cmd_bank_src    <= source[10:0];
       cmd_bank_static <= source[11];
       cmd_bank_way    <= command_address[12:10];
@@ -238,7 +262,7 @@ module fdb_ctrl_cmd (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mnt_req_valid <= 1'b0;
-    end else if (start_tree) begin
+    end else if (issue_tree) begin
       mnt_req_valid <= 1'b1;
     end else if (mnt_req_ready) begin
       mnt_req_valid <= 1'b0;
@@ -250,8 +274,8 @@ module fdb_ctrl_cmd (
       mnt_req_write <= 1'b0;
       mnt_req_table <= '0;
       mnt_req_index <= '0;
-    end else if (start_tree) begin
-      mnt_req_write <= new_op == TREE_WRITE;
+    end else if (issue_tree) begin
+      mnt_req_write <= issue_op == TREE_WRITE;
       mnt_req_table <= command_address[11:10];
       mnt_req_index <= command_address[9:0];
     end
@@ -261,15 +285,15 @@ module fdb_ctrl_cmd (
   // ports because only one command is outstanding.
   fdb_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (start_bank || start_tree || !rst_n),
+    .enable      (issue_bank || issue_tree || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    if (start_tree) begin
+    if (issue_tree) begin
       request_data <= write_data;
-    end else if (start_bank) begin
+    end else if (issue_bank) begin
       request_data <= 128'(key);
     end else begin
       request_data <= '0;

@@ -129,3 +129,27 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn]
 # hresetn is asynchronous at the pin, so it has no hold relation to any clock.
 set_false_path -hold -from [get_ports hresetn]
+
+# Reset through the partitions to their outputs
+# Each partition gates its transfer outputs with its rst_n pin, and its own
+# constraints cut that path: the rise changes no output, since every gated
+# register is clear by then (an assertion beside the gating checks it in every
+# simulation), and the fall is the reset's asynchronous assertion, which the
+# bounds on rst_n above cover. The same holds where the top drives rst_n, so
+# the paths from the top's reset synchronizer through a partition's rst_n pin
+# and out of one of its outputs are cut. The reset's own paths into the
+# partitions' registers stay timed, since they end at the rst_n pins.
+set partition_outputs {}
+foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tree} {
+  set outputs [get_pins -quiet -filter "direction == output" $partition/*]
+  if {![llength $outputs]} { error "crinoid_fdb.sdc: $partition has no output pins" }
+  lappend partition_outputs {*}$outputs
+}
+set_false_path -through [get_pins {u_bank0/rst_n u_bank1/rst_n u_bank2/rst_n u_bank3/rst_n u_tree/rst_n}] -through $partition_outputs
+
+# desc_ready and res_valid are the synchronized reset ANDed with core_ready and
+# with the result port's valid register, both cleared by that reset. When it
+# rises, both registers are clear, so the rise changes neither output (the
+# four-state reset simulation checks it at the release); its fall is the
+# asynchronous assertion through the synchronizer's clear, bounded above.
+set_false_path -from [get_cells u_clk_reset.u_stage2] -to [get_ports {desc_ready res_valid}]

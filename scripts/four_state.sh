@@ -17,3 +17,13 @@ iverilog -g2012 -o "$out/sim.vvp" -s fdb_four_state_tb \
 echo "four-state: running"
 vvp -n "$out/sim.vvp" | tee "$out/run.log"
 grep -q "^PASS four-state reset" "$out/run.log" || { echo "FAIL four-state: no PASS line"; exit 1; }
+
+# Show that the reset release check fails when core_ready is forced high
+# across the release
+echo "four-state: self-test with core_ready forced high at the release"
+vvp -n "$out/sim.vvp" +break_release > "$out/selftest.log" || true
+if grep -q "^FAIL reset release" "$out/selftest.log" && ! grep -q "^PASS four-state reset" "$out/selftest.log"; then
+  echo "four-state: self-test failed as it should"
+else
+  echo "FAIL four-state: the reset release check passed a forced core_ready"; exit 1
+fi

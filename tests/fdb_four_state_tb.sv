@@ -50,6 +50,34 @@ module fdb_four_state_tb;
     end
   endtask
 
+  // Check the ground of the top constraints' cut from the reset
+  // synchronizer to desc_ready and res_valid: each is the synchronized reset
+  // ANDed with a register, and that register must be clear when the reset
+  // rises, so that the rise changes neither output. +break_release forces
+  // core_ready high across the release to show that the check fails.
+  int  releases = 0;
+  logic sync_rst_q = 1'b0;
+  always @(posedge clk) begin
+    if (dut.clk_rst_n === 1'b1 && sync_rst_q === 1'b0) begin
+      releases++;
+      if (dut.u_ingress.core_ready !== 1'b0 || dut.u_egress.u_out_buffer.port_valid !== 1'b0) begin
+        $display("FAIL reset release: core_ready=%b port_valid=%b when the synchronized reset rose",
+                 dut.u_ingress.core_ready, dut.u_egress.u_out_buffer.port_valid);
+        errors++;
+      end
+    end
+    sync_rst_q <= dut.clk_rst_n;
+  end
+
+  initial begin
+    if ($test$plusargs("break_release")) begin
+      @(posedge rst_n);
+      force dut.u_ingress.core_ready = 1'b1;
+      repeat (8) @(posedge clk);
+      release dut.u_ingress.core_ready;
+    end
+  end
+
   initial begin
     $display("four-state: both resets asserted from an unknown start");
 
@@ -80,8 +108,13 @@ module fdb_four_state_tb;
       errors++;
     end
 
+    if (releases != 1) begin
+      $display("FAIL reset release: the synchronized reset rose %0d times, not once", releases);
+      errors++;
+    end
+
     if (errors == 0)
-      $display("PASS four-state reset: no control output unknown after reset, desc_ready high after the sweep");
+      $display("PASS four-state reset: no control output unknown after reset, core_ready and the result port clear at the release, desc_ready high after the sweep");
     else
       $display("FAIL four-state reset: %0d errors", errors);
     $finish;

@@ -53,7 +53,9 @@ set supply_layers {M8 M9}
 # Power grid
 set rail_width 0.018
 set m5_width 0.12
+set m5_spacing 0.072
 set m5_pitch 5.4
+set m5_offset 0.300
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544

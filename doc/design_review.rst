@@ -5,8 +5,9 @@ The plan was read against the requirements by reviewers who had no part in
 it, looking for faults they could show with a concrete case. Findings R1 to
 R10 come from the review of the first plan, R11 to R14 from a second reading
 of it, R15 from a failing testbench run on the first RTL, R16 from the
-reading of the register stations added after the first routed top, and R17
-to R22 from the review of the first routed top and its sign-off run. The fix of each is in the specification or the interface
+reading of the register stations added after the first routed top, R17
+to R22 from the review of the first routed top and its sign-off run, and R23
+from the reading of the command engine's issue station. The fix of each is in the specification or the interface
 document, and the last column names the testbench run (``+test=NAME``), model
 or flow run that covers it.
 
@@ -222,3 +223,19 @@ or flow run that covers it.
        on the tree's centre line (the specification's Layers and power).
      - grid model of crinoid_fdb 21 (1.63% and 1.91%); ir check of the
        routed rerun (not yet made)
+   * - R23
+     - The command write's decode reached the request gate, the bank command
+       registers and the tree's request in one cycle and crossed ``u_bank1``
+       up to four times (-134.6 ps at SS at global route of crinoid_fdb 21).
+       The reading of the issue station found no functional fault: the
+       window in which ``bank_pending`` is set while ``cmd_bank_bank`` still
+       names the last command's bank meets no software event, since only
+       the command port's operations return one and one command is
+       outstanding. It found that the ``u_tree_rsp_gate`` enable's miss is a
+       reset path, not part of the decode.
+     - moderate
+     - The start is registered and the command issued one cycle later, with
+       busy and the status set in the write cycle (the specification's
+       Control description); the reset path is cut with the partitions' own
+       reset cut.
+     - bench (16 items) and mutants; setup of crinoid_fdb 22

@@ -175,7 +175,7 @@ Top
   access cycle, and the command engine issues the command to a bank or to the
   tree from a station one cycle later: the decode of the write reached the
   request gate, the bank command registers and the tree's request in one
-  cycle and crossed ``u_bank1`` up to four times (-147.9 ps at global route
+  cycle and crossed ``u_bank1`` up to four times (-134.6 ps at global route
   in top run 21). Software sees no difference, since a new access needs at
   least four cycles of the handshake.
 

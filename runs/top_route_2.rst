@@ -122,9 +122,11 @@ The setup misses at global route fall in four groups:
   cut the reset's paths to its outputs, with the assertions beside its
   gating as the proof, but the top's constraints have no such cut through
   the partitions' pins.
-- The command unit's write decode (``u_request_gate`` and
-  ``u_tree_rsp_gate`` enables -143.8 and -129.6 ps, ``mnt_req_wdata``
-  -134.6 ps, ``cmd_bank_set`` -112.6 ps), as at placement.
+- The command unit's write decode (``u_request_gate`` enable -129.6 ps,
+  ``mnt_req_wdata`` -134.6 ps, ``cmd_bank_set`` -112.6 ps), as at
+  placement. The ``u_tree_rsp_gate`` enable (-143.8 ps) belongs to the first
+  group: its path runs from the reset synchronizer through ``u_tree/rst_n``
+  to ``mnt_rsp_valid``.
 - ``desc_ready`` (-127.3 ps) and ``res_valid`` (-119.7 ps) from the reset
   synchronizer, whose leaf is 140 ps late at the end of a long wire.
 - Input paths from ``desc_data`` and ``res_ready`` through HB4xp67 hold

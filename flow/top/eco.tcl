@@ -1,11 +1,8 @@
 # Top timing ECO on the routed database
 
-# A stage of its own beside the flow: it reads the routed database and
-# writes eco.odb, which the final stage does not read yet. Hold repair at
-# global route could not finish, since each round legalizes its new buffers
-# and one clock buffer in the crowded pocket of the west channel found no
-# site (DPL-0036). Here the repairs work on extracted wires, only new and
-# resized cells are legalized, and only their nets are routed again.
+# The stage between the detailed route and the final database. The repairs
+# work on extracted wires, only new and resized cells are legalized, and
+# only their nets and those at the route's last markers are routed again.
 
 source flow/top/settings.tcl
 
@@ -195,6 +192,26 @@ foreach net [$block getNets] {
 foreach name [array names pins] {
   if {[$block findNet $name] eq "NULL"} { dict set touched $name 1 }
 }
+# Route again the signal nets of the detailed route's last markers, since the
+# router left them after its last pass and only new wires clear them
+set drc_report [expr {[info exists ::env(ECO_DRC_REPORT)] ? $::env(ECO_DRC_REPORT) : "$top_build/reports/route_drc.rpt"}]
+set marked {}
+if {[file exists $drc_report]} {
+  set text [read [set channel [open $drc_report]]]
+  close $channel
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set name [string map {\\\[ \[ \\\] \]} $name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: net $name of $drc_report is not in the database" }
+    if {[$net isSpecial]} continue
+    dict set marked $name 1
+    dict set touched $name 1
+  }
+  puts "eco: [dict size $marked] signal nets at the route's markers in $drc_report [lrange [dict keys $marked] 0 9]"
+} else {
+  puts "eco: no marker report $drc_report"
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -47,7 +47,7 @@ run_eco() {
   echo "selftest: ECO $name on gcd, hold margin $margin ps"
   mkdir -p "$build/$name"
   local start=$(date +%s)
-  if TOP_BUILD=$build/$name ECO_INPUT=$routed ECO_OUTPUT=$build/$name/eco.odb ECO_TIMING=$cases/block_timing.tcl \
+  if ECO_DRC_REPORT=${ECO_DRC:-} TOP_BUILD=$build/$name ECO_INPUT=$routed ECO_OUTPUT=$build/$name/eco.odb ECO_TIMING=$cases/block_timing.tcl \
      ECO_SDC=$cases/gcd.sdc ECO_HOLD_MARGIN=$margin openroad -no_init -exit -threads 4 flow/top/eco.tcl > "$log" 2>&1; then
     grep -E "^eco(_before)?( |:)" "$log"
     echo "selftest: ECO $name took $(( $(date +%s) - start )) s"
@@ -73,6 +73,31 @@ if grep -q "legalizing with every cell free" "$build/eco_moved/eco.log"; then
   expect eco_moved "$build/eco_moved.wires" PASS
 else
   echo "selftest: FAIL ECO eco_moved legalized with the unchanged cells locked"
+  failed=$((failed + 1))
+fi
+
+# A net named at a route marker is routed again, and a marker naming no net
+# of the database stops the stage
+ECO_DRC=$cases/markers.rpt run_eco eco_markers 70
+if grep -q "^eco: 1 signal nets at the route's markers" "$build/eco_markers/eco.log"; then
+  expect eco_markers "$build/eco_markers.wires" PASS
+else
+  echo "selftest: FAIL ECO eco_markers did not take the marked net"
+  failed=$((failed + 1))
+fi
+echo "selftest: ECO with a marker on a net that does not exist"
+mkdir -p "$build/eco_bad_marker"
+if ECO_DRC_REPORT=$cases/markers_bad.rpt TOP_BUILD=$build/eco_bad_marker ECO_INPUT=$routed \
+   ECO_OUTPUT=$build/eco_bad_marker/eco.odb ECO_TIMING=$cases/block_timing.tcl ECO_SDC=$cases/gcd.sdc \
+   ECO_HOLD_MARGIN=70 openroad -no_init -exit -threads 4 flow/top/eco.tcl > "$build/eco_bad_marker/eco.log" 2>&1; then
+  echo "selftest: FAIL ECO went on past a marker on a missing net"
+  failed=$((failed + 1))
+elif grep -q "net no_such_net of .* is not in the database" "$build/eco_bad_marker/eco.log"; then
+  echo "selftest: ECO stopped at the missing net as it should"
+  passed=$((passed + 1))
+else
+  tail -5 "$build/eco_bad_marker/eco.log"
+  echo "selftest: FAIL ECO stopped for another reason"
   failed=$((failed + 1))
 fi
 

@@ -1,13 +1,16 @@
 # Top timing ECO on the routed database
 
-# The stage between the detailed route and the final database. The repairs
-# work on extracted wires, only new and resized cells are legalized, and
-# only their nets and those at the route's last markers are routed again.
+# A stage beside the flow: it reads the routed database and writes eco.odb,
+# which the final stage does not read. The repairs work on extracted wires,
+# only new and resized cells are legalized, and only their nets and those at
+# the route's last markers are routed again. On top run 22 its 484 hold
+# buffers left the router at thousands of violations after an hour.
 
 source flow/top/settings.tcl
 
-# Route on four threads, pinned so that the result repeats
-set_thread_count 4
+# Route on twelve threads, pinned so that the result repeats. On four, the
+# first pass over the routed top took most of an hour.
+set_thread_count 12
 set ::clock_tree_built 1
 
 # Read the routed database and the timing setup, the top's unless given

@@ -246,8 +246,10 @@ to the next, so plan against the regions.
    * - North
      - M5
      - 95
-     - the 93 ``ahb_*`` pins, ``hclk`` (x 165.756), ``hresetn`` (x 167.964)
-     - x 163.740 to 168.252
+     - the 93 ``ahb_*`` pins, ``hresetn`` (x 164.556), and ``hclk`` on its
+       own at x 143.772 with three tracks clear on each side
+     - x 163.344 to 168.360, clear of the M5 supply pair at x 167.910 to
+       168.222
      - 0.048
      - 0.024 x 0.084
    * - South
@@ -346,7 +348,7 @@ as the Clocking section of the specification explains:
 
 The partitions' insertion is taken from their Liberty views.
 
-``hclk`` enters on the north edge among the AHB pins and reaches only the AHB
+``hclk`` enters on the north edge west of the AHB pins and reaches only the AHB
 slave and its side of the clock-domain handshake. The two clocks are
 asynchronous and cross only through that handshake, so you need not relate
 them.
@@ -469,7 +471,11 @@ reset and need no other reset.
 ``desc_ready``, ``res_valid`` and the partitions' valid outputs fall with
 the ``rst_n`` pin, without waiting for a clock edge. The constraints bound
 the path from each reset pin to its synchronizer and to that gating at one
-period of its clock.
+period of its clock. They cut the synchronized reset's paths to
+``desc_ready`` and ``res_valid`` and through each partition's ``rst_n`` pin
+to its outputs, since every register that this gating ANDs with the reset is
+clear when the reset rises (the four-state reset simulation checks the top's
+two, and the partitions' own assertions theirs).
 
 Power
 -----

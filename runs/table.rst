@@ -218,3 +218,12 @@ the last column.
      - 11 (router, when stopped)
      - 463.104 x 289.440 um, 28,656 top cells placed
      - ``top_route_2.rst``
+   * - crinoid_fdb 22, reset cuts, issue station, pins off the straps (commits 57d1078, aaed6e5, fbfdb1f)
+     - routed, GDS, whole sign-off run (slack, electrical, clocks fail); ECO stopped
+     - -171.1 (sign-off)
+     - -3,738
+     - -52.5 (sign-off)
+     - 0
+     - 0 (router); LVS pass
+     - 463.104 x 289.440 um, 28,903 top cells
+     - ``top_route_3.rst``

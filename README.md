@@ -10,21 +10,23 @@ ASAP7 for 1.0 GHz at the slow corner, as a top level (`crinoid_fdb`) with four
 copies of a bank partition (`fdb_bank`, `u_bank0` to `u_bank3`) and one tree
 partition (`fdb_tree`, `u_tree`), 52 SRAMs in all.
 
-![Top level routed on the partitions' views, signal wires shown (run crinoid_fdb 20)](doc/images/crinoid_fdb_final.png)
+![Top level routed on the partitions' views, signal wires shown (run crinoid_fdb 22)](doc/images/crinoid_fdb_final.png)
 
-The design is **not signed off**. Both partitions are: rebuilt for the one
-rebudget of their port budgets, their whole `signoff` runs give SIGNOFF PASS
-(fdb_bank 6 and fdb_tree 6, recorded in `runs/signoff.csv`). The top was
-rerun on them (crinoid_fdb 21) with register stations on the access port, a
-new clock latency plan, scan chains ordered by clock branch with lock-up
-latches, and a new supply mesh. That run reached global route without
-overflow, at setup -147.9 ps and hold -5.0 ps; its detailed route was
-stopped at 11 spacing markers against the new grid's straps, so it has no
-GDS or sign-off run yet, and the top's last whole
-sign-off run is still crinoid_fdb 20, which failed on slack, electrical,
-clocks and IR. Flat timing has not been run on the rerun. What is open is
-listed in `signoff/pending`. The RTL is frozen as of commit `ce51795`, with
-one change since (the read stations, commit `fe0ffad`). The table gives each
+The design is **not signed off**. Both partitions are: their whole `signoff`
+runs give SIGNOFF PASS (fdb_bank 6 and fdb_tree 6, recorded in
+`runs/signoff.csv`), and so do their `--release` runs on commit `aaed6e5`.
+The top was rerun on them (crinoid_fdb 22) with the reset cut through the
+partitions' pins, the command engine's issue station and the north-edge pins
+kept off the supply straps. It routed to zero violations, and its whole
+sign-off run passes function, coverage, mutants, equivalence, crossings, LVS,
+routing, power and IR (VDD 1.63%, VSS 1.91%), but fails slack (setup
+-171.1 ps at SS, hold -52.5 ps at FF), electrical (slew on `test_mode` and on
+`scan_en`'s branch into the west channel pocket) and clocks (one port register
+146.4 ps late, clock-pin slew 60.9 ps against 60). Flat timing fails on the
+same top paths. The ECO stage could not route its repairs on the routed top.
+What is open is listed in `signoff/pending`, with the cause of each. The RTL
+is frozen as of commit `ce51795`, with two changes since (the read stations,
+`fe0ffad`, and the command issue station, `5f97500`). The table gives each
 target against the latest figure, with the run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
@@ -33,30 +35,29 @@ target against the latest figure, with the run and commit that made it.
 | Latency, descriptor to result | at most 18 cycles | 14 (every descriptor) | signoff bench, fdb_tree 6 sign-off run, `55381a6` |
 | Bank setup and hold, routed | met | +78.4 ps, +4.1 ps, both modes, SS and FF | fdb_bank 6 sign-off run, PASS, `55381a6` |
 | Tree setup and hold, routed | met | +69.2 ps, +10.6 ps, both modes, SS and FF | fdb_tree 6 sign-off run, PASS, `55381a6` |
-| Top setup and hold | met | -147.9 ps at SS, -5.0 ps at FF (func, global route); not measured after routing | crinoid_fdb 21, `0c86ca4` |
-| Top setup and hold, routed | met | -141.8 ps, -104.9 ps: not met | crinoid_fdb 20 sign-off run, `ea08dea` |
-| Flat timing across the levels | met | setup -141.8 ps, hold -114.0 ps: not met; not run on the rerun | `make flat-timing` on crinoid_fdb 20, `ea08dea` |
-| Port-register skew, top | within 50 ps | -7.9 to +28.3 ps at SS (clock tree stage, estimate); 115 ps in the last sign-off run | crinoid_fdb 21 `0c86ca4`; crinoid_fdb 20 `ea08dea` |
+| Top setup and hold, routed | met | -171.1 ps at SS, -52.5 ps at FF (func; 71 and 522 endpoints): not met | crinoid_fdb 22 sign-off run, `fbfdb1f` |
+| Flat timing across the levels | met | setup -174.3 ps, hold -52.5 ps (func), hold -49.7 ps (shift): not met; partitions' own paths met | `make flat-timing` on crinoid_fdb 22, `fbfdb1f` |
+| Port-register skew, top | within 50 ps | 146.4 ps at SS, one of 305 (`u_ctrl.u_cmd.key_high[26]`); 139.7 and 134.2 ps at TT and FF | crinoid_fdb 22 sign-off run, `fbfdb1f` |
 | Port-register skew, partitions | within 50 ps | bank 22.5 ps, tree 15.2 ps | fdb_bank 6, fdb_tree 6 sign-off runs, `55381a6` |
-| Clock-pin slew at TT | at most 60 ps | bank 52.4 ps, tree 27.1 ps; top 71.4 ps in its last sign-off run | sign-off runs, `55381a6`; crinoid_fdb 20, `ea08dea` |
+| Clock-pin slew at TT | at most 60 ps | bank 52.4 ps, tree 27.1 ps; top 60.9 ps (8 of 8,108 pins over) | sign-off runs, `55381a6`; crinoid_fdb 22, `fbfdb1f` |
 | IR drop, partitions fed at the top's vias | 1% | bank 0.42%, tree 0.63% | fdb_bank 6, fdb_tree 6 sign-off runs, `55381a6` |
-| IR drop, top fed at the bumps | 2% | VDD 1.63%, VSS 1.91% (model of the new mesh, estimate); 3.90% and 4.88% in the last sign-off run | crinoid_fdb 21 `0c86ca4`; crinoid_fdb 20 `ea08dea` |
-| SLVT share of all cells | at most 28% | 6.6% | `make check-vt-share` on crinoid_fdb 20, `ea08dea` |
+| IR drop, top fed at the bumps | 2% | VDD 1.63%, VSS 1.91% | crinoid_fdb 22 sign-off run, `fbfdb1f` |
+| SLVT share of all cells | at most 28% | 6.7% of 138,514 cells | `make check-vt-share` on crinoid_fdb 22, `fbfdb1f` |
 | Bank utilization at freeze | 54% | 54.0% placed; 57.8% routed | `runs/bank_place_1.rst`; fdb_bank 6 |
 | Tree utilization at freeze | 52% | 52.0% placed; 53.0% routed | `runs/tree_place_1.rst`; fdb_tree 6 |
-| Top outline | 1.6:1 on the row and site grid | 463.104 x 289.440 um, n = 1072 | floorplan of crinoid_fdb 21, `0c86ca4` |
-| Die area | top at most 134,041 um2, bank 18,569, tree 30,483 | 134,040.8, 18,568.4 and 30,482.2 um2 | crinoid_fdb 21 floorplan; fdb_bank 6, fdb_tree 6 |
-| Plain channels between partitions | at most 12 um | 10.80 and 10.87 um | floorplan of crinoid_fdb 21 |
-| PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | keep-out stage of crinoid_fdb 21 |
+| Top outline | 1.6:1 on the row and site grid | 463.104 x 289.440 um, n = 1072 | `make check-top` on the final database of crinoid_fdb 22, `fbfdb1f` |
+| Die area | top at most 134,041 um2, bank 18,569, tree 30,483 | 134,040.8, 18,568.4 and 30,482.2 um2 | crinoid_fdb 22; fdb_bank 6, fdb_tree 6 |
+| Plain channels between partitions | at most 12 um | 10.80 and 10.87 um | `make check-top` on crinoid_fdb 22 |
+| PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `make check-top` on crinoid_fdb 22 |
 | Partition DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS pass, 0 router violations | fdb_bank 6, fdb_tree 6 sign-off runs |
-| Top DRC, LVS | clean | pass in the last sign-off run; not run on the rerun | crinoid_fdb 20, `ea08dea` |
-| Global route, top | no overflow | 0 gcells over | crinoid_fdb 21, `0c86ca4` |
-| Detailed route, top | 0 violations | 11 markers when stopped (spacing to the grid at the north-edge pins and on clock nets); 0 in run 20 | crinoid_fdb 21, `0c86ca4`; crinoid_fdb 20 |
-| Scan shift, every chain | passes | 13 chains pass on the repaired top with both routed partitions, 296 lock-up latches | `make scan-shift-placed` on crinoid_fdb 21 |
+| Top DRC, LVS | clean | LVS pass; DRC: see the release notes | crinoid_fdb 22 sign-off run, `fbfdb1f` |
+| Global route, top | no overflow | 0 gcells over | crinoid_fdb 22, `57d1078` |
+| Detailed route, top | 0 violations | 0 violations, 0 antenna violations | crinoid_fdb 22, `aaed6e5` |
+| Scan shift, every chain | passes | 13 chains pass on the final netlists, 278 lock-up latches | `make scan-shift` on crinoid_fdb 22 |
 | Power | reported | bank 44.8 mW, tree 57.9 mW (TT, workload) | fdb_bank 6, fdb_tree 6 sign-off runs |
 | Mutants | 85% of 30, 70% of 20 | bank 93.3% and 95.0%, tree 100% and 90.0% | fdb_bank 6, fdb_tree 6 sign-off runs |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, CI |
-| Cells | bank about 22,000, tree about 19,000, top about 21,700 | bank 17,225 synthesized, 23,954 routed; tree 9,804 and 13,795; top 22,037 synthesized | synthesis; fdb_bank 6, fdb_tree 6 |
+| Cells | bank about 22,000, tree about 19,000, top about 21,700 | bank 17,225 synthesized, 23,954 routed; tree 9,804 and 13,795; top 21,703 synthesized, 28,903 routed | synthesis; fdb_bank 6, fdb_tree 6, crinoid_fdb 22 |
 
 ## Tools
 
@@ -76,7 +77,10 @@ It runs the testbench, its mutants and coverage, the four-state reset
 simulation, the bank, tree and top flows through placement with their
 floorplan and scan target checks (the top on budget abstracts of the
 partitions, in `build/crinoid_fdb_budget`), and `signoff run --early` on
-every level. Other targets:
+every level. The function checks, the partitions and the top run as three
+lanes side by side, each step with its log in `build/ci/`. A dry run from a
+clean clone with an empty HOME took 16 minutes (12 steps passed). Other
+targets:
 
 | Target | What it does |
 |---|---|

@@ -772,11 +772,14 @@ new assembly has not been run, so that margin is unchecked.
 Top sign-off
 ------------
 
-The top's sign-off run of crinoid_fdb 21 has not been made, since its
-detailed route was stopped at 11 spacing markers. At global route it stood at
-setup -147.9 ps at SS and hold -5.0 ps at FF in ``func`` (run record: top
-rerun on the rebudgeted partitions). The scan shift simulation passes every
-chain of the repaired top with both routed partitions.
+The top's whole sign-off run on crinoid_fdb 22 fails on slack, electrical and
+clocks, and passes every other check, IR included (VDD 1.63%, VSS 1.91%).
+Setup is -171.1 ps at SS on ``desc_data`` into the descriptor register and
+-138 ps on the command engine's read word, and hold is -52.5 ps at FF on 522
+endpoints. Slew reaches 552 ps on ``test_mode`` and 460 ps on the
+descriptor register's scan enables, and one port register lies 146.4 ps from
+the mean. The run record of top run 22 gives the causes. The scan shift
+simulation passes every chain of the final netlists.
 
 Scan
 ----
@@ -887,11 +890,12 @@ Views
 ``make handoff`` collects every level's views into ``build/handoff``, each
 named after its level and corner (for example ``fdb_bank.lef`` and
 ``fdb_bank_slow.lib``), checks each view with the tool that reads it, and
-writes a ``README.txt`` with the results. It needs the top's final database
-and GDS, so it has not been run for crinoid_fdb 21 and ``build/handoff``
-does not exist yet. A trial on the routed partitions' views passed every
-check of those views (bank 192 pins and 24,693 nets, tree 430 pins and
-15,254 nets).
+writes a ``README.txt`` with the results. On crinoid_fdb 22 it wrote 35
+files (696 MB) in 700 s, and every view passed its read-back check: the bank
+with 192 pins and 24,693 nets, the tree with 430 pins and 15,254 nets, the
+top with its two constraint files and the flat port table of the same
+sign-off files. The top's views come from a database that is not signed off
+(Top sign-off above).
 
 .. list-table:: Views in ``build/handoff`` (level L is ``fdb_bank``, ``fdb_tree`` or ``crinoid_fdb``)
    :header-rows: 1
@@ -973,22 +977,29 @@ Open items
    * - Item
      - Status
      - Run
-   * - Top route and whole sign-off run
-     - Global route reached without overflow; detailed route stopped at 11
-       spacing markers against the grid
-     - crinoid_fdb 21
+   * - Top setup and hold
+     - -171.1 ps at SS, -52.5 ps at FF in ``func``: not met
+     - crinoid_fdb 22 sign-off run
+   * - Top slew and clocks
+     - slew 552 ps on ``test_mode`` and 460 ps on scan enables against
+       320 ps; one port register 146.4 ps from the mean against 50 ps; clock
+       slew 60.9 ps at TT against 60
+     - crinoid_fdb 22 sign-off run
    * - Flat timing of the routed assembly, per port
-     - Not run on crinoid_fdb 21 with the rebuilt partitions
-     - 
-   * - ``make handoff`` into ``build/handoff``
-     - Not run. It waits for the top's final database and sign-off run.
-     - 
+     - Fails: setup -174.3 ps, hold -52.5 ps in the top's own logic; hold at
+       FF on the partitions' ``evt_`` (-36.0 ps) and ``fres_`` (-22.9 ps)
+       outputs. Each port's slack is in the flat timing's port table.
+     - crinoid_fdb 22
+   * - Timing ECO on the routed top
+     - Its repairs could not be routed (a pin without access, then 9,742
+       violations); the top is built from the clean route
+     - crinoid_fdb 22
    * - Bank hold margin in flat timing
-     - +4.1 ps alone, less than the 4 to 6 ps lost flat, not yet checked
-     - fdb_bank 6
+     - +4.1 ps alone and +4.1 ps flat
+     - fdb_bank 6, flat timing of crinoid_fdb 22
    * - M8 and M9 power over the PLL keep-out
      - Present. To be cleared only if the PLL needs those layers.
-     - crinoid_fdb 21
+     - crinoid_fdb 22
    * - SRAM timing and power
      - Typical model only, derated by 10%, so every SRAM figure is an
        estimate

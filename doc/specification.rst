@@ -265,8 +265,9 @@ The latency is planned across the levels as one balance at the registers:
   between ``u_bank1`` and ``u_bank3`` before the balancing, so that the
   balance sees their length.
 
-On the routed partitions' views the clock tree stage of the top gave these
-figures (run crinoid_fdb 21, estimates on placement, M5 clock wires):
+On the routed partitions' views the top's clock tree stage and its routed
+sign-off run gave these figures (run crinoid_fdb 22; the clock tree stage's
+are estimates on placement with M5 clock wires):
 
 .. list-table::
    :header-rows: 1
@@ -274,18 +275,28 @@ figures (run crinoid_fdb 21, estimates on placement, M5 clock wires):
    * - Figure
      - SS
      - FF
-   * - Mean arrival at the top's registers
-     - 700.3 ps
-     - 444.3 ps
-   * - Banks' registers against the top's mean
-     - -5 to -2 ps
-     - -9 to -7 ps
-   * - Tree's registers against the top's mean
-     - -1 ps
-     - -5 ps
-   * - Port registers against the top's mean
-     - -7.9 to +28.3 ps
-     - (see the sign-off run)
+   * - Mean arrival at the top's registers, clock tree stage
+     - 697.2 ps
+     - 440.7 ps
+   * - Mean arrival at the top's registers, routed
+     - 700.1 ps
+     - 450.2 ps
+   * - Banks' registers against the top's mean, routed
+     - -6 to -2 ps
+     - -1 to +2 ps
+   * - Tree's registers against the top's mean, routed
+     - -32 ps
+     - -27 ps
+   * - Port registers against the top's mean, clock tree stage
+     - -11.3 to +29.1 ps
+     - 
+   * - Port registers over 50 ps, sign-off run
+     - 1 of 305 (146.4 ps)
+     - 2 of 305 (134.2 ps)
+
+The one late port register (``u_ctrl.u_cmd.key_high[26]``) lies behind the
+command key's clock gate. Why that branch ends 146 ps late has not been
+traced yet.
 
 The insertion is set by the banks: the trunk to their pins takes about
 380 ps at SS before their own 315.6 ps. A shorter trunk would need the

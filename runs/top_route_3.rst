@@ -106,7 +106,10 @@ Sign-off run
 ------------
 
 ``signoff run signoff/crinoid_fdb.toml -j 12 --record`` on the final
-database built from the clean route (files of commit ``fbfdb1f``).
+database built from the clean route (files of commit ``fbfdb1f``), 65
+minutes, drc most of it::
+
+    SIGNOFF FAIL crinoid_fdb (not signed off): 24 passed; failed: ir, levels; open: slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +118,13 @@ database built from the clean route (files of commit ``fbfdb1f``).
      - Result
    * - lock, size, structure, crossings, design, parasitics, placement,
        corners, grid, coverage, bench, equiv, exceptions, constrained, sdc,
-       rtl, macros, routing, gatesim, power, mutants, lvs
+       rtl, macros, routing, gatesim, power (261.4 mW), mutants, lvs, drc,
+       goals
      - pass
+   * - levels
+     - the partitions' sign-off reports predate the issue station in the
+       top RTL, which their benches run through; their ``--release`` runs
+       on the new RTL pass in folders of their own
    * - ir
      - VDD 1.63%, VSS 1.91% against 2%, as the grid's model of run 21
        gave; the check fails only because the pending row for IR is stale

@@ -18,16 +18,21 @@ runs give SIGNOFF PASS (fdb_bank 6 and fdb_tree 6, recorded in
 The top was rerun on them (crinoid_fdb 22) with the reset cut through the
 partitions' pins, the command engine's issue station and the north-edge pins
 kept off the supply straps. It routed to zero violations, and its whole
-sign-off run passes function, coverage, mutants, equivalence, crossings, LVS,
-routing, power and IR (VDD 1.63%, VSS 1.91%), but fails slack (setup
+sign-off run passes function, coverage, mutants, equivalence, crossings, DRC,
+LVS, routing, power and IR (VDD 1.63%, VSS 1.91%), but fails slack (setup
 -171.1 ps at SS, hold -52.5 ps at FF), electrical (slew on `test_mode` and on
 `scan_en`'s branch into the west channel pocket) and clocks (one port register
-146.4 ps late, clock-pin slew 60.9 ps against 60). Flat timing fails on the
+146.4 ps late, clock-pin slew 60.9 ps against 60), and its levels check
+fails because the partitions' sign-off reports predate the issue station in
+the top RTL that their benches run through. Flat timing fails on the
 same top paths. The ECO stage could not route its repairs on the routed top.
 What is open is listed in `signoff/pending`, with the cause of each. The RTL
 is frozen as of commit `ce51795`, with two changes since (the read stations,
 `fe0ffad`, and the command issue station, `5f97500`). The table gives each
 target against the latest figure, with the run and commit that made it.
+Release 1.0 is not made, since the top is not signed off and its electrical
+and clock misses have had two measured attempts, not three. `make handoff`
+builds and reads back every view of run 22 (35 files, all checks pass).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -50,11 +55,11 @@ target against the latest figure, with the run and commit that made it.
 | Plain channels between partitions | at most 12 um | 10.80 and 10.87 um | `make check-top` on crinoid_fdb 22 |
 | PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `make check-top` on crinoid_fdb 22 |
 | Partition DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS pass, 0 router violations | fdb_bank 6, fdb_tree 6 sign-off runs |
-| Top DRC, LVS | clean | LVS pass; DRC: see the release notes | crinoid_fdb 22 sign-off run, `fbfdb1f` |
+| Top DRC, LVS | clean | DRC pass, LVS pass | crinoid_fdb 22 sign-off run, `fbfdb1f` |
 | Global route, top | no overflow | 0 gcells over | crinoid_fdb 22, `57d1078` |
 | Detailed route, top | 0 violations | 0 violations, 0 antenna violations | crinoid_fdb 22, `aaed6e5` |
 | Scan shift, every chain | passes | 13 chains pass on the final netlists, 278 lock-up latches | `make scan-shift` on crinoid_fdb 22 |
-| Power | reported | bank 44.8 mW, tree 57.9 mW (TT, workload) | fdb_bank 6, fdb_tree 6 sign-off runs |
+| Power | reported | bank 44.8 mW, tree 57.9 mW, top 261.4 mW (TT, workload) | fdb_bank 6, fdb_tree 6, crinoid_fdb 22 sign-off runs |
 | Mutants | 85% of 30, 70% of 20 | bank 93.3% and 95.0%, tree 100% and 90.0% | fdb_bank 6, fdb_tree 6 sign-off runs |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, CI |
 | Cells | bank about 22,000, tree about 19,000, top about 21,700 | bank 17,225 synthesized, 23,954 routed; tree 9,804 and 13,795; top 21,703 synthesized, 28,903 routed | synthesis; fdb_bank 6, fdb_tree 6, crinoid_fdb 22 |
@@ -79,7 +84,7 @@ floorplan and scan target checks (the top on budget abstracts of the
 partitions, in `build/crinoid_fdb_budget`), and `signoff run --early` on
 every level. The function checks, the partitions and the top run as three
 lanes side by side, each step with its log in `build/ci/`. A dry run from a
-clean clone with an empty HOME took 16 minutes (12 steps passed). Other
+clean clone with an empty HOME took 18 minutes (12 steps passed). Other
 targets:
 
 | Target | What it does |

@@ -227,3 +227,12 @@ the last column.
      - 0 (router); LVS pass
      - 463.104 x 289.440 um, 28,903 top cells
      - ``top_route_3.rst``
+   * - fdb_bank 7 and fdb_tree 7, sign-off again on the issue station's RTL and run 22's feed points (commit 92e2d1d)
+     - whole sign-off runs, SIGNOFF PASS
+     - +78.4 and +69.2 (sign-off)
+     - 0
+     - +4.1 and +10.6 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - ``top_route_3.rst``

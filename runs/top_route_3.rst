@@ -122,9 +122,11 @@ minutes, drc most of it::
        goals
      - pass
    * - levels
-     - the partitions' sign-off reports predate the issue station in the
-       top RTL, which their benches run through; their ``--release`` runs
-       on the new RTL pass in folders of their own
+     - the partitions' sign-off reports predated the issue station in the
+       top RTL, which their benches run through. Both were signed off
+       again afterwards on that RTL and run 22's feed points (fdb_bank 7
+       and fdb_tree 7, SIGNOFF PASS with the same figures); no top run has
+       read them yet
    * - ir
      - VDD 1.63%, VSS 1.91% against 2%, as the grid's model of run 21
        gave; the check fails only because the pending row for IR is stale

@@ -13,8 +13,9 @@ partition (`fdb_tree`, `u_tree`), 52 SRAMs in all.
 ![Top level routed on the partitions' views, signal wires shown (run crinoid_fdb 22)](doc/images/crinoid_fdb_final.png)
 
 The design is **not signed off**. Both partitions are: their whole `signoff`
-runs give SIGNOFF PASS (fdb_bank 6 and fdb_tree 6, recorded in
-`runs/signoff.csv`), and so do their `--release` runs on commit `aaed6e5`.
+runs give SIGNOFF PASS (fdb_bank 7 and fdb_tree 7 on commit `92e2d1d`,
+recorded in `runs/signoff.csv`), and so do their `--release` runs on commit
+`aaed6e5`.
 The top was rerun on them (crinoid_fdb 22) with the reset cut through the
 partitions' pins, the command engine's issue station and the north-edge pins
 kept off the supply straps. It routed to zero violations, and its whole
@@ -22,9 +23,11 @@ sign-off run passes function, coverage, mutants, equivalence, crossings, DRC,
 LVS, routing, power and IR (VDD 1.63%, VSS 1.91%), but fails slack (setup
 -171.1 ps at SS, hold -52.5 ps at FF), electrical (slew on `test_mode` and on
 `scan_en`'s branch into the west channel pocket) and clocks (one port register
-146.4 ps late, clock-pin slew 60.9 ps against 60), and its levels check
-fails because the partitions' sign-off reports predate the issue station in
-the top RTL that their benches run through. Flat timing fails on the
+146.4 ps late, clock-pin slew 60.9 ps against 60). Its levels check failed
+because the partitions' sign-off reports predated the issue station in the
+top RTL that their benches run through; both partitions were then signed off
+again on that RTL (fdb_bank 7 and fdb_tree 7, SIGNOFF PASS, same figures),
+which a next top run will read. Flat timing fails on the
 same top paths. The ECO stage could not route its repairs on the routed top.
 What is open is listed in `signoff/pending`, with the cause of each. The RTL
 is frozen as of commit `ce51795`, with two changes since (the read stations,

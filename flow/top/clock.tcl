@@ -97,9 +97,9 @@ proc use_mode {mode} {
 # area, so the top's nine thousand hold buffers, which packed the middle of
 # the spine, shrink to a fraction. They are freed for hold repair only.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-proc repair_hold {stage} {
+proc repair_hold {stage {margin 0}} {
   unset_dont_use $::hold_cells
-  if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent 30} message]} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent 30} message]} {
     puts "$stage: hold repair stopped: $message"
   }
   set_dont_use $::hold_cells

@@ -280,8 +280,11 @@ estimate_parasitics -placement
 # The builder's BUFx12 leaves of 10 to 16 registers gave up to 95 ps at SS.
 # A leaf whose registers see more than clock_slew_limit at SS gets a BUFx24,
 # and so does the buffer above it where the leaf's own input is over. This
-# comes before the balancing, which then sees the new delays.
-set clock_slew_limit 50.0
+# comes before the balancing, which then sees the new delays. Routed, the
+# leaves in the west bank channel came out up to 60.9 ps at TT against the 60
+# that sign-off allows (run 22, 8 pins), where their estimate at SS had met
+# 50, so the estimate is held 5 ps lower.
+set clock_slew_limit 45.0
 set strong_clock_buffer BUFx24_ASAP7_75t_L
 proc upsize_slow_drivers {pins} {
   set drivers {}

@@ -28,7 +28,34 @@ report_top_timing grt_before
 # Repair on the routed estimates, with the margins and modes of the tree stage
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-repair_hold grt
+
+# Repair hold with a margin for the routed wires
+# In run 22, hold at FF stood at -31.1 ps over 93 ps of TNS here, and at
+# -52.5 ps over 522 endpoints (TNS -6,257 ps) once routed and extracted, and
+# the 484 buffers that the ECO on the routed top then needed could not be
+# routed again. Buffers added here are placed and routed with the rest.
+set grt_hold_margin 25
+repair_hold grt $grt_hold_margin
+
+# Repair the test controls' slew with both of them switching
+# Every repair before holds test_mode by case analysis, and the ones after the
+# clock tree hold scan_en too, so neither net's slew was seen: in run 22,
+# test_mode's port drove the four banks, the tree's lead and three gates in
+# the spine unbuffered (552 ps at SS), and scan_en's branch into the west
+# channel pocket reached 460 ps after the hold repair's legalization. The
+# port gets a buffer of its own, and both nets are repaired on the routed
+# estimates.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set test_mode_driven 0
+foreach pin [get_pins -quiet -of_objects [get_nets test_mode]] {
+  if {[get_property $pin direction] eq "output"} { set test_mode_driven 1 }
+}
+if {!$test_mode_driven} {
+  insert_buffer -net [get_nets test_mode] -buffer_cell $waypoint_cell -buffer_name test_mode_input \
+    -net_name test_mode_buffered
+}
+repair_design -slew_margin 10 -cap_margin 10
+use_mode func
 global_route -start_incremental
 lead_through_channel grt_repair
 detailed_placement -max_displacement {2000 400}

@@ -72,8 +72,12 @@ foreach row [$block getRows] {
 # buffers, and within ingress_reach um of the spine, so the descriptor bus
 # runs through the rest of the channel as plain wires. Trimmed up to the pins,
 # the input buffers were pushed far off and their wires overflowed the west
-# edge.
-set pin_reach 12.0
+# edge. With 12 um (run 22) the pocket held the first descriptor station, its
+# input buffers and 334 hold buffers at 78% of its area, and the legalization
+# after hold repair pushed 25 cells of the port nets 78 to 88 um east, past
+# the trimmed rows, so that those paths ran out and back along the channel
+# (setup -171 ps at SS). The pocket is twice as long now.
+set pin_reach 24.0
 set ingress_reach 60.0
 lassign $plan_bank_channel channel_south channel_north
 set channel_start [expr {round($pin_reach * $dbu)}]

@@ -22,6 +22,96 @@ remove_buffers
 puts "place: global placement"
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Keep the command engine's data side together beside the tree
+# Its data registers (the write words, the key, the maintenance request and
+# the tree's response) sit in the tree's channel by the maintenance pins,
+# but global placement left a few of them, and the read station cmd_station,
+# in the spine. In run 22 the read word then crossed u_bank1 three times on
+# its way from access_index to cmd_station (setup -138 ps at SS), and the
+# stray registers' gated clocks spanned both sides (hold -52.5 ps at FF from
+# the write words to mnt_req_wdata, 195 ps apart at FF). Every register of
+# that side that lies west of the tree's channel is moved to it, at its own
+# height within the group's, held there, and the rest of the logic is placed
+# again around it, so that the read mux follows its data.
+source $top_build/floorplan_plan.tcl
+set channel_x [expr {round(([lindex $plan_origin(u_tree) 0] - $plain_channel) * $dbu)}]
+set cmd_data_patterns {u_ctrl.cmd_station* u_ctrl.u_cmd.g_write_data* u_ctrl.u_cmd.key_low* u_ctrl.u_cmd.key_high*
+  u_ctrl.u_cmd.result* u_ctrl.u_cmd.tree_rsp_* u_ctrl.u_cmd.mnt_req_* u_ctrl.u_cmd.u_key_high_gate*
+  u_ctrl.u_cmd.u_key_low_gate* u_ctrl.u_cmd.u_request_gate* u_ctrl.u_cmd.u_result_gate* u_ctrl.u_cmd.u_tree_rsp_gate*}
+set cmd_data {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $cmd_data_patterns {
+    if {[string match $pattern $name]} { lappend cmd_data $inst; break }
+  }
+}
+set east_xs {}
+set east_ys {}
+foreach inst $cmd_data {
+  lassign [$inst getLocation] x y
+  if {$x >= $channel_x} { lappend east_xs $x; lappend east_ys $y }
+}
+if {[llength $east_xs] < [llength $cmd_data] / 2} {
+  error "place: only [llength $east_xs] of [llength $cmd_data] command data registers lie in the tree's channel"
+}
+set east_xs [lsort -integer $east_xs]
+set east_ys [lsort -integer $east_ys]
+set target_x [lindex $east_xs [expr {[llength $east_xs] / 2}]]
+set low_y [lindex $east_ys 0]
+set high_y [lindex $east_ys end]
+set moved {}
+foreach inst $cmd_data {
+  lassign [$inst getLocation] x y
+  if {$x >= $channel_x} continue
+  $inst setLocation $target_x [expr {min(max($y, $low_y), $high_y)}]
+  lappend moved $inst
+}
+puts "place: [llength $moved] of [llength $cmd_data] command data registers moved to the tree's channel"
+
+# Move the read word's logic with them: the fan-in of cmd_station back to
+# the registers, which the placer put where the stray registers were
+set cone {}
+set seen [dict create]
+set front {}
+foreach inst $cmd_data {
+  if {[string match u_ctrl.cmd_station* [$inst getName]]} {
+    set net [[$inst findITerm D] getNet]
+    if {$net ne "NULL"} { lappend front $net }
+  }
+}
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[dict exists $seen [$driver getName]]} continue
+      dict set seen [$driver getName] 1
+      if {[regexp {^(SDF|DFF|ICG|DLL)} [[$driver getMaster] getName]] || [[$driver getMaster] isBlock]} continue
+      lappend cone $driver
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+  }
+  set front $next
+}
+set cone_moved 0
+foreach inst $cone {
+  lassign [$inst getLocation] x y
+  if {$x >= $channel_x} continue
+  $inst setLocation $target_x [expr {min(max($y, $low_y), $high_y)}]
+  incr cone_moved
+}
+puts "place: $cone_moved of [llength $cone] cells of the read word's fan-in moved to the tree's channel"
+if {[llength $moved]} {
+  foreach inst $cmd_data { $inst setPlacementStatus FIRM }
+  # -incremental places only unplaced cells, so the placer starts again from
+  # the present locations instead
+  global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+  foreach inst $cmd_data { $inst setPlacementStatus PLACED }
+}
+
 # Trace a clock net back through buffers and clock gates to its port
 proc clock_root {net} {
   while {$net ne "NULL"} {

@@ -34,7 +34,23 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 # -52.5 ps over 522 endpoints (TNS -6,257 ps) once routed and extracted, and
 # the 484 buffers that the ECO on the routed top then needed could not be
 # routed again. Buffers added here are placed and routed with the rest.
+# The global-route estimates of this moment are written out and read back as
+# fixed parasitics, and the nets that the repair changes get placement
+# estimates: on global-route estimates, each hold buffer routed its nets again
+# (run 23: no endpoint repaired in 40 minutes). The global router notes the
+# nets changed from here on and routes them again at the end, as in the ECO.
 set grt_hold_margin 25
+# The estimator writes a file for each corner, named after it.
+file delete {*}[glob -nocomplain $top_build/grt_estimate*.spef]
+estimate_parasitics -global_routing -spef_file $top_build/grt_estimate.spef
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef $top_build/grt_estimate_$corner.spef
+  if {![file exists $spef]} { error "grt: no parasitics written to $spef" }
+  read_spef -corner $corner $spef
+}
+report_top_timing grt_hold_before
 repair_hold grt $grt_hold_margin
 
 # Repair the test controls' slew with both of them switching
@@ -43,8 +59,8 @@ repair_hold grt $grt_hold_margin
 # test_mode's port drove the four banks, the tree's lead and three gates in
 # the spine unbuffered (552 ps at SS), and scan_en's branch into the west
 # channel pocket reached 460 ps after the hold repair's legalization. The
-# port gets a buffer of its own, and both nets are repaired on the routed
-# estimates.
+# port gets a buffer of its own, and both nets are repaired on the same
+# parasitics as hold.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set test_mode_driven 0
 foreach pin [get_pins -quiet -of_objects [get_nets test_mode]] {
@@ -56,7 +72,6 @@ if {!$test_mode_driven} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 use_mode func
-global_route -start_incremental
 lead_through_channel grt_repair
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -51,14 +51,30 @@ foreach inst $cmd_data {
   lassign [$inst getLocation] x y
   if {$x >= $channel_x} { lappend east_xs $x; lappend east_ys $y }
 }
-if {[llength $east_xs] < [llength $cmd_data] / 2} {
-  error "place: only [llength $east_xs] of [llength $cmd_data] command data registers lie in the tree's channel"
+if {[llength $east_xs] >= [llength $cmd_data] / 2} {
+  set east_xs [lsort -integer $east_xs]
+  set east_ys [lsort -integer $east_ys]
+  set target_x [lindex $east_xs [expr {[llength $east_xs] / 2}]]
+  set low_y [lindex $east_ys 0]
+  set high_y [lindex $east_ys end]
+} else {
+  # Most of them lie elsewhere, as on the planned-size abstracts that CI
+  # places on: aim at the middle of the tree's channel, over the height of
+  # the tree's maintenance pins
+  set tree [$block findInst u_tree]
+  set target_x [expr {($channel_x + round([lindex $plan_origin(u_tree) 0] * $dbu)) / 2}]
+  set low_y ""
+  set high_y ""
+  foreach iterm [$tree getITerms] {
+    if {![string match mnt_* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set low_y [expr {$low_y eq "" ? $y : min($low_y, $y)}]
+    set high_y [expr {$high_y eq "" ? $y : max($high_y, $y)}]
+  }
+  if {$low_y eq ""} { error "place: u_tree has no maintenance pins to place the command data side by" }
+  puts "place: [llength $east_xs] of [llength $cmd_data] command data registers lie in the tree's channel; aiming at its middle"
 }
-set east_xs [lsort -integer $east_xs]
-set east_ys [lsort -integer $east_ys]
-set target_x [lindex $east_xs [expr {[llength $east_xs] / 2}]]
-set low_y [lindex $east_ys 0]
-set high_y [lindex $east_ys end]
 set moved {}
 foreach inst $cmd_data {
   lassign [$inst getLocation] x y

@@ -772,14 +772,17 @@ new assembly has not been run, so that margin is unchecked.
 Top sign-off
 ------------
 
-The top's whole sign-off run on crinoid_fdb 22 fails on slack, electrical and
-clocks, and passes every other check, IR included (VDD 1.63%, VSS 1.91%).
-Setup is -171.1 ps at SS on ``desc_data`` into the descriptor register and
--138 ps on the command engine's read word, and hold is -52.5 ps at FF on 522
-endpoints. Slew reaches 552 ps on ``test_mode`` and 460 ps on the
-descriptor register's scan enables, and one port register lies 146.4 ps from
-the mean. The run record of top run 22 gives the causes. The scan shift
-simulation passes every chain of the final netlists.
+The top's last whole sign-off run, on crinoid_fdb 22, fails on slack,
+electrical and clocks, and passes every other check, IR included (VDD 1.63%,
+VSS 1.91%). Run 23, routed to zero violations, had a sign-off run of slack,
+clocks, electrical, placement and routing only. Its port registers lie within
+48.5 ps of the mean at every corner, and ``test_mode`` now has an input
+buffer and meets its slew limit. Setup is -207.1 ps at SS on the command
+engine's write decode, hold -31.7 ps at FF on 970 endpoints, 83 pins of the
+nets led through the bank channel exceed the slew limit (up to 631 ps at
+SS), and three clock pins reach 63.7 ps at TT. The run records of top runs
+22 and 23 give the causes. The scan shift simulation passes every chain of
+run 23's final netlists.
 
 Scan
 ----
@@ -978,13 +981,15 @@ Open items
      - Status
      - Run
    * - Top setup and hold
-     - -171.1 ps at SS, -52.5 ps at FF in ``func``: not met
-     - crinoid_fdb 22 sign-off run
+     - -207.1 ps at SS, -31.7 ps at FF in ``func``: not met (run 22:
+       -171.1 and -52.5 ps)
+     - crinoid_fdb 23 sign-off run of slack, clocks, electrical, placement
+       and routing
    * - Top slew and clocks
-     - slew 552 ps on ``test_mode`` and 460 ps on scan enables against
-       320 ps; one port register 146.4 ps from the mean against 50 ps; clock
-       slew 60.9 ps at TT against 60
-     - crinoid_fdb 22 sign-off run
+     - slew up to 631 ps on 83 pins of the channel lead nets against
+       320 ps; clock slew 63.7 ps at TT against 60 on 3 pins; port-register
+       skew met (48.5 ps)
+     - crinoid_fdb 23, same run
    * - Flat timing of the routed assembly, per port
      - Fails: setup -174.3 ps, hold -52.5 ps in the top's own logic; hold at
        FF on the partitions' ``evt_`` (-36.0 ps) and ``fres_`` (-22.9 ps)

@@ -236,3 +236,12 @@ the last column.
      - 0
      - unchanged
      - ``top_route_3.rst``
+   * - crinoid_fdb 23, longer west pocket, command data side by the tree, hold at global route (commits 5a5581a, e107f50)
+     - routed, GDS, sign-off run of slack, clocks, electrical, placement and routing only (all three open)
+     - -207.1 (sign-off)
+     - -5,515
+     - -31.7 (sign-off)
+     - 0
+     - 0 (router), 0 antenna
+     - 463.104 x 289.440 um
+     - ``top_route_4.rst``

@@ -15,27 +15,30 @@ partition (`fdb_tree`, `u_tree`), 52 SRAMs in all.
 The design is **not signed off**. Both partitions are: their whole `signoff`
 runs give SIGNOFF PASS (fdb_bank 7 and fdb_tree 7 on commit `92e2d1d`,
 recorded in `runs/signoff.csv`), and so do their `--release` runs on commit
-`aaed6e5`.
-The top was rerun on them (crinoid_fdb 22) with the reset cut through the
-partitions' pins, the command engine's issue station and the north-edge pins
-kept off the supply straps. It routed to zero violations, and its whole
-sign-off run passes function, coverage, mutants, equivalence, crossings, DRC,
-LVS, routing, power and IR (VDD 1.63%, VSS 1.91%), but fails slack (setup
--171.1 ps at SS, hold -52.5 ps at FF), electrical (slew on `test_mode` and on
-`scan_en`'s branch into the west channel pocket) and clocks (one port register
-146.4 ps late, clock-pin slew 60.9 ps against 60). Its levels check failed
-because the partitions' sign-off reports predated the issue station in the
-top RTL that their benches run through; both partitions were then signed off
-again on that RTL (fdb_bank 7 and fdb_tree 7, SIGNOFF PASS, same figures),
-which a next top run will read. Flat timing fails on the
-same top paths. The ECO stage could not route its repairs on the routed top.
-What is open is listed in `signoff/pending`, with the cause of each. The RTL
+`e107f50`.
+The top's last whole sign-off run is on crinoid_fdb 22 (commit `fbfdb1f`): it
+passes function, coverage, mutants, equivalence, crossings, DRC, LVS,
+routing, power and IR (VDD 1.63%, VSS 1.91%), and fails slack (setup
+-171.1 ps at SS, hold -52.5 ps at FF), electrical and clocks. The next run,
+crinoid_fdb 23 (commits `5a5581a`, `e107f50`), routed to zero violations
+with a longer west channel pocket, the command engine's data side kept by
+the tree, `test_mode` buffered and hold repaired at global route. Its
+sign-off run covered slack, clocks, electrical, placement and routing only,
+since a whole run did not fit the session: port-register skew now meets at
+every corner (48.5 ps), `test_mode` and the pocket's scan enables meet their
+slew limit, and hold is -31.7 ps at FF, but setup is -207.1 ps on the
+command write's decode, which crosses u_bank1 twice, the channel lead nets
+reach 631 ps of slew (83 pins) and three clock pins 63.7 ps at TT. Flat
+timing, the SLVT share and the hand-off views rest on run 22, the last run
+with a whole sign-off run. What is open is listed in `signoff/pending`, with
+the cause of each and the attempts made (`runs/top_route_4.rst`). The RTL
 is frozen as of commit `ce51795`, with two changes since (the read stations,
 `fe0ffad`, and the command issue station, `5f97500`). The table gives each
 target against the latest figure, with the run and commit that made it.
-Release 1.0 is not made, since the top is not signed off and its electrical
-and clock misses have had two measured attempts, not three. `make handoff`
-builds and reads back every view of run 22 (35 files, all checks pass).
+Release 1.0 is not made: the top is not signed off, and the release rests on
+a whole sign-off run of the best routed top, which run 23 did not get.
+`make handoff` builds and reads back every view of run 22 (35 files, all
+checks pass).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -43,11 +46,12 @@ builds and reads back every view of run 22 (35 files, all checks pass).
 | Latency, descriptor to result | at most 18 cycles | 14 (every descriptor) | signoff bench, fdb_tree 6 sign-off run, `55381a6` |
 | Bank setup and hold, routed | met | +78.4 ps, +4.1 ps, both modes, SS and FF | fdb_bank 6 sign-off run, PASS, `55381a6` |
 | Tree setup and hold, routed | met | +69.2 ps, +10.6 ps, both modes, SS and FF | fdb_tree 6 sign-off run, PASS, `55381a6` |
-| Top setup and hold, routed | met | -171.1 ps at SS, -52.5 ps at FF (func; 71 and 522 endpoints): not met | crinoid_fdb 22 sign-off run, `fbfdb1f` |
+| Top setup and hold, routed | met | -207.1 ps at SS, -31.7 ps at FF (func; 131 and 970 endpoints): not met; run 22: -171.1 and -52.5 ps | crinoid_fdb 23 sign-off run of slack, clocks, electrical, placement and routing, `e107f50`; run 22 whole run, `fbfdb1f` |
+| Slew, top | at most 320 ps | 631 ps at SS on 83 pins (channel lead buffers' inputs): not met; run 22: 552 ps on 125 pins | crinoid_fdb 23 sign-off run (electrical), `e107f50` |
 | Flat timing across the levels | met | setup -174.3 ps, hold -52.5 ps (func), hold -49.7 ps (shift): not met; partitions' own paths met | `make flat-timing` on crinoid_fdb 22, `fbfdb1f` |
-| Port-register skew, top | within 50 ps | 146.4 ps at SS, one of 305 (`u_ctrl.u_cmd.key_high[26]`); 139.7 and 134.2 ps at TT and FF | crinoid_fdb 22 sign-off run, `fbfdb1f` |
+| Port-register skew, top | within 50 ps | 48.5 ps at SS, 40.8 at TT, 38.5 at FF, 0 of 305 over | crinoid_fdb 23 sign-off run (clocks), `e107f50` |
 | Port-register skew, partitions | within 50 ps | bank 22.5 ps, tree 15.2 ps | fdb_bank 6, fdb_tree 6 sign-off runs, `55381a6` |
-| Clock-pin slew at TT | at most 60 ps | bank 52.4 ps, tree 27.1 ps; top 60.9 ps (8 of 8,108 pins over) | sign-off runs, `55381a6`; crinoid_fdb 22, `fbfdb1f` |
+| Clock-pin slew at TT | at most 60 ps | bank 52.4 ps, tree 27.1 ps; top 63.7 ps (3 of 8,133 pins over) | sign-off runs, `55381a6`; crinoid_fdb 23, `e107f50` |
 | IR drop, partitions fed at the top's vias | 1% | bank 0.42%, tree 0.63% | fdb_bank 6, fdb_tree 6 sign-off runs, `55381a6` |
 | IR drop, top fed at the bumps | 2% | VDD 1.63%, VSS 1.91% | crinoid_fdb 22 sign-off run, `fbfdb1f` |
 | SLVT share of all cells | at most 28% | 6.7% of 138,514 cells | `make check-vt-share` on crinoid_fdb 22, `fbfdb1f` |
@@ -59,9 +63,9 @@ builds and reads back every view of run 22 (35 files, all checks pass).
 | PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `make check-top` on crinoid_fdb 22 |
 | Partition DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS pass, 0 router violations | fdb_bank 6, fdb_tree 6 sign-off runs |
 | Top DRC, LVS | clean | DRC pass, LVS pass | crinoid_fdb 22 sign-off run, `fbfdb1f` |
-| Global route, top | no overflow | 0 gcells over | crinoid_fdb 22, `57d1078` |
-| Detailed route, top | 0 violations | 0 violations, 0 antenna violations | crinoid_fdb 22, `aaed6e5` |
-| Scan shift, every chain | passes | 13 chains pass on the final netlists, 278 lock-up latches | `make scan-shift` on crinoid_fdb 22 |
+| Global route, top | no overflow | 0 gcells over | crinoid_fdb 23, `e107f50` |
+| Detailed route, top | 0 violations | 0 violations, 0 antenna violations | crinoid_fdb 23, `e107f50` |
+| Scan shift, every chain | passes | 13 chains pass on the final netlists, 303 lock-up latches | `make scan-shift` on crinoid_fdb 23 |
 | Power | reported | bank 44.8 mW, tree 57.9 mW, top 261.4 mW (TT, workload) | fdb_bank 6, fdb_tree 6, crinoid_fdb 22 sign-off runs |
 | Mutants | 85% of 30, 70% of 20 | bank 93.3% and 95.0%, tree 100% and 90.0% | fdb_bank 6, fdb_tree 6 sign-off runs |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, CI |

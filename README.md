@@ -91,8 +91,11 @@ floorplan and scan target checks (the top on budget abstracts of the
 partitions, in `build/crinoid_fdb_budget`), and `signoff run --early` on
 every level. The function checks, the partitions and the top run as three
 lanes side by side, each step with its log in `build/ci/`. A dry run from a
-clean clone with an empty HOME took 18 minutes (12 steps passed). Other
-targets:
+clean clone of commit `0b1748b` with an empty HOME took 24 minutes (12 steps
+passed, 0 failed). The top lane is the longest: its placement now runs the
+global placer twice, since the command engine's data side is placed by the
+tree and the rest placed again around it (23 minutes, against 18 for the
+whole dry run before). Other targets:
 
 | Target | What it does |
 |---|---|

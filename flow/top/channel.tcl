@@ -16,7 +16,7 @@
 # stage that no balancing sees: led at global route, nine trunk and branch
 # nets came up to 150 ps later at FF than their neighbours.
 proc lead_through_channel {tag {kinds SIGNAL}} {
-  global plan_spine plan_bank_channel plan_origin plain_channel
+  global plan_spine plan_bank_channel plan_origin plain_channel island_width
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set west_x [expr {round([lindex $plan_spine 1] * $dbu)}]
@@ -68,17 +68,20 @@ proc lead_through_channel {tag {kinds SIGNAL}} {
     }
   }
 
-  # Spread the buffers over the tree channel's rows at the bank channel's height
-  set columns 4
-  set rows [expr {max(1, int(ceil([llength $nets] / double($columns))))}]
+  # Spread the buffers over the repeater island in the middle of the bank
+  # channel, so that each half of a led net is about 70 um long. At the tree's
+  # channel, as in run 23, the driver in the spine saw 140 um of wire.
+  lassign [island_box $dbu] island_west island_east
   set margin [expr {round(1.5 * $dbu)}]
-  set x_step [expr {($tree_x - $east_x - 2 * $margin) / $columns}]
+  set columns [expr {max(1, int(($island_east - $island_west - 2 * $margin) / (2.0 * $dbu)))}]
+  set rows [expr {max(1, int(ceil([llength $nets] / double($columns))))}]
+  set x_step [expr {($island_east - $island_west - 2 * $margin) / $columns}]
   set y_step [expr {($north - $south - 2 * $margin) / $rows}]
   set index 0
   set clock_nets 0
   foreach item $nets {
     lassign $item name loads type
-    set x [expr {$east_x + $margin + ($index % $columns) * $x_step}]
+    set x [expr {$island_west + $margin + ($index % $columns) * $x_step}]
     set y [expr {$south + $margin + ($index / $columns) * $y_step}]
     set buffer channel_${tag}_$index
     set master [[ord::get_db] findMaster [expr {$type eq "CLOCK" ? $::clock_buffer : $::waypoint_cell}]]

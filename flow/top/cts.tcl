@@ -283,8 +283,10 @@ estimate_parasitics -placement
 # comes before the balancing, which then sees the new delays. Routed, the
 # leaves in the west bank channel came out up to 60.9 ps at TT against the 60
 # that sign-off allows (run 22, 8 pins), where their estimate at SS had met
-# 50, so the estimate is held 5 ps lower.
-set clock_slew_limit 45.0
+# 50, so the estimate is held 5 ps lower. At 45, three leaves of the output
+# buffer's queue still came out at 63.7 ps at TT (run 23), so it is held 10 ps
+# lower.
+set clock_slew_limit 40.0
 set strong_clock_buffer BUFx24_ASAP7_75t_L
 proc upsize_slow_drivers {pins} {
   set drivers {}

@@ -107,13 +107,22 @@ foreach row [$block getRows] {
     [expr {$total - $east_skip}] $spacing
 }
 
-# Trim the rows of the east bank channel
+# Trim the rows of the east bank channel, but for a repeater island
 # It carries the tree's 420 signals from the spine to the tree's channel, and
-# cells placed in it took the tracks they need. It keeps no rows at all.
+# cells placed in it took the tracks they need. In run 23, with no rows at all,
+# each of those nets was one wire of about 140 um on M4 between neighbours at
+# minimum spacing: 2.4 kohm and 43 fF, of which 30 fF to two neighbours, so the
+# lead buffers' inputs reached 631 ps of slew at SS, the command write's decode
+# lost 236 ps on one crossing, and the two clock trunk nets across it came
+# apart by tens of ps once routed. The island keeps rows in the middle of the
+# channel for repeaters only: it stays blocked through global placement, and
+# the placement stage opens it to the repairs and the channel's lead buffers.
 set east_start [expr {round([lindex $plan_spine 1] * $dbu)}]
 set east_end [expr {round([lindex $plan_origin(u_tree) 0] * $dbu) - round($plain_channel * $dbu)}]
+lassign [island_box $dbu] island_west island_east
 set east_low [$die yMax]
 set east_high 0
+set island_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < round($channel_south * $dbu) || [$box yMax] > round($channel_north * $dbu)} continue
@@ -132,12 +141,22 @@ foreach row [$block getRows] {
     set sites [expr {($east_start - $origin_x) / $width}]
     odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing
   }
+  set first [expr {($island_west - $origin_x + $width - 1) / $width}]
+  set last [expr {($island_east - $origin_x) / $width}]
+  if {$first < $last && $first >= 0 && $last <= $total} {
+    odb::dbRow_create $block ${name}_island $site [expr {$origin_x + $first * $width}] $origin_y $orient HORIZONTAL \
+      [expr {$last - $first}] $spacing
+    incr island_rows
+  }
   set skip [expr {($east_end - $origin_x + $width - 1) / $width}]
   if {$skip < $total} {
     odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $skip * $width}] $origin_y $orient HORIZONTAL \
       [expr {$total - $skip}] $spacing
   }
 }
+if {$island_rows == 0} { error "keepout: no rows of the east bank channel reach the repeater island" }
+puts [format "keepout: repeater island of %d rows at x %.3f to %.3f um" $island_rows \
+  [expr {double($island_west) / $dbu}] [expr {double($island_east) / $dbu}]]
 
 # Trim the rows of the west edge margin beside u_bank0 and u_bank2
 # The margin's short rows took the descriptor's buffers that found no site in
@@ -164,7 +183,9 @@ puts "keepout: $margin_rows rows of the west edge margin trimmed"
 # Block placement over the trimmed rows, since global placement ignores rows
 odb::dbBlockage_create $block [$die xMin] $margin_low $bank_west $pocket_south
 odb::dbBlockage_create $block [$die xMin] $pocket_north $bank_west $margin_high
-odb::dbBlockage_create $block $east_start $east_low $east_end $east_high
+odb::dbBlockage_create $block $east_start $east_low $island_west $east_high
+odb::dbBlockage_create $block $island_west $east_low $island_east $east_high
+odb::dbBlockage_create $block $island_east $east_low $east_end $east_high
 odb::dbBlockage_create $block $channel_west_end $channel_low $channel_east_start $channel_high
 odb::dbBlockage_create $block $strip_x $strip_low [$die xMax] $strip_high
 

@@ -128,6 +128,22 @@ if {[llength $moved]} {
   foreach inst $cmd_data { $inst setPlacementStatus PLACED }
 }
 
+# Open the repeater island in the middle of the east bank channel to the
+# repairs from here on: global placement kept logic out of it, and the
+# buffers that the repairs put on the nets across the channel, and the
+# channel's lead buffers, are legalized into it
+lassign [island_box $dbu] island_west island_east
+set island_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == $island_west && [$box xMax] == $island_east} { lappend island_blockages $blockage }
+}
+if {[llength $island_blockages] != 1} {
+  error "place: [llength $island_blockages] placement blockages over the repeater island, not one"
+}
+odb::dbBlockage_destroy [lindex $island_blockages 0]
+puts "place: repeater island opened"
+
 # Trace a clock net back through buffers and clock gates to its port
 proc clock_root {net} {
   while {$net ne "NULL"} {

@@ -22,6 +22,10 @@ set sites_per_row_ratio 8
 set edge_margin 2.0
 set plain_channel 10.8
 set max_plain_channel 12.0
+# Repeater island in the middle of the east bank channel, in um: the channel
+# is 135 um long, and with no rows in it a net across it was one wire, 631 ps
+# of slew at SS once routed among its neighbours (run 23)
+set island_width 30.0
 set partition_halo 1.0
 set keepout_size 40.0
 set keepout_clearance 2.0
@@ -73,3 +77,13 @@ set max_fanout 32
 set max_wire_length 100
 set scan_band 10.0
 set setup_margin 0
+
+# The repeater island's west and east edges in database units, centred in the
+# east bank channel; needs the floorplan plan
+proc island_box {dbu} {
+  global plan_spine plan_origin plain_channel island_width
+  set west_end [expr {[lindex $plan_spine 1] * $dbu}]
+  set east_end [expr {([lindex $plan_origin(u_tree) 0] - $plain_channel) * $dbu}]
+  set centre [expr {($west_end + $east_end) / 2.0}]
+  return [list [expr {round($centre - $island_width * $dbu / 2.0)}] [expr {round($centre + $island_width * $dbu / 2.0)}]]
+}

@@ -309,7 +309,9 @@ foreach supply {VDD VSS} {
 result layers [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] {, }] : "signals on [join $signal_layers -], supply meshes on [join $supply_layers { and }]"}]
 
-# Scan chains: trace each from its scan_out port back to its head
+# Scan chains: trace each from its scan_out port back to its head, through
+# the lock-up latches that the chain stage puts between clock branches, each
+# of which must be clocked from the chain's own clock
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -341,6 +343,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set chained 0
+set latches 0
 set tree [$block findInst u_tree]
 set lengths {}
 for {set chain 0} {$chain < 5} {incr chain} {
@@ -367,6 +370,11 @@ for {set chain 0} {$chain < 5} {incr chain} {
       if {$root ne $clock} { lappend problems "chain $chain holds [$inst getName] on $root" }
       incr length
       set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DLLx* $cell]} {
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+      if {$root ne $clock} { lappend problems "chain $chain holds lock-up latch [$inst getName] on '$root'" }
+      incr latches
+      set net [[$inst findITerm D] getNet]
     } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
       set net [[$inst findITerm A] getNet]
     } else {
@@ -391,7 +399,7 @@ foreach inst [$block getInsts] {
   }
 }
 result chains [expr {[llength $problems] == 0 && $scan_flops > 0}] \
-  [expr {[llength $problems] ? [join [lrange $problems 0 9] {, }] : "lengths [join $lengths {, }], reset synchronizers outside"}]
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] {, }] : "lengths [join $lengths {, }], $latches lock-up latches, reset synchronizers outside"}]
 
 if {$failures} {
   puts "check_top: $failures checks failed"

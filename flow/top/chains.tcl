@@ -258,15 +258,47 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 }
-set first_stages {}
-dict for {inst clock} $domain {
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    set source [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $domain $source] && [dict get $domain $source] ne $clock} {
-      lappend first_stages $inst
+# The D net is followed back through buffers and inverters: SDFHx1 has only
+# QN, so a crossing's data passes an inverter, and the repairs add buffers.
+# Read only at the flop's own D net, the ack synchronizer's first stage was
+# missed, chain 4 ended on it, and the crossing check failed (run 24).
+proc register_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+# A first stage also feeds one register and nothing else, outside the chain:
+# the access port's copies of the request, which take their data from hclk
+# too, feed the decode and are no synchronizers.
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      lappend loads {*}[functional_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
     }
   }
+  return $loads
 }
+set first_stages {}
+dict for {inst clock} $domain {
+  set source [register_source [[$inst findITerm D] getNet]]
+  if {$source eq "" || ![dict exists $domain $source] || [dict get $domain $source] eq $clock} continue
+  set loads [functional_loads [[$inst findITerm QN] getNet]]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+    lappend first_stages $inst
+  }
+}
+puts "chains: [llength $first_stages] synchronizer first stages: [lmap inst $first_stages {$inst getName}]"
 
 # Regroup each chain's own flops by clock branch
 # Branches go nearest first from the last partition, and so do the flops
@@ -331,8 +363,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     } else {
       set members [scan_nearest $items $here]
     }
-    if {[llength $members] > 1 && [lindex $members end 1] in $first_stages} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    # Two first stages can stand together (the ack and ready synchronizers
+    # in run 24), so the last member that is none goes to the end
+    if {[lindex $members end 1] in $first_stages} {
+      for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+        if {[lindex $members $index 1] ni $first_stages} break
+      }
+      if {$index >= 0} {
+        set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+      }
     }
     foreach element $members { lappend order [list $element $branch] }
     set here [scan_point [lindex $members end 1]]

@@ -184,7 +184,9 @@ or flow run that covers it.
        specification's budget record), and the top's clock plan balances
        its registers with the partitions' at SS and FF.
      - partition sign-off runs fdb_bank 6 and fdb_tree 6; flat timing of
-       the routed rerun (not yet made)
+       crinoid_fdb 24: ``fres_`` +12.2 ps, ``mnt_`` +8.5 ps, ``rsp_``
+       +45.6 ps, tree ``scan_out`` +19.6 ps, ``evt_`` still -7.4 ps on 4
+       endpoints at FF (after -36.0 ps in run 22)
    * - R19
      - The access port's read data went out to the far registers and back
        across the channel between ``u_bank1`` and ``u_bank3`` in one cycle
@@ -202,7 +204,7 @@ or flow run that covers it.
      - The clock tree stage repairs the test enables in the flow's own
        mode, where ``scan_en`` switches.
      - clock tree stage on budget abstracts (273.6 ps); electrical check of
-       the routed rerun (not yet made)
+       crinoid_fdb 24 (0 pins over 320 ps, worst 308.6 ps at SS)
    * - R21
      - The top's registers were delayed up to the tree's late end and the
        global route led clock nets through the tree's channel after
@@ -213,7 +215,8 @@ or flow run that covers it.
        led before balancing, branches to a common target, port registers
        held as one group, slew-bound leaves split.
      - clock tree stage of crinoid_fdb 21 (port registers -7.9 to +28.3 ps
-       at SS); clocks check of the routed rerun (not yet made)
+       at SS); clocks check of crinoid_fdb 24 (port-register skew 23.4 ps
+       at SS, 26.2 ps at TT and FF)
    * - R22
      - The top's supply mesh dropped 3.90% (VDD) and 4.88% (VSS) against
        2%, since M8 and M7 carried the partitions' current sideways to
@@ -221,8 +224,8 @@ or flow run that covers it.
      - serious
      - M8 at 6 um for each rail, M9 pairs near every centre line, M7 pairs
        on the tree's centre line (the specification's Layers and power).
-     - grid model of crinoid_fdb 21 (1.63% and 1.91%); ir check of the
-       routed rerun (not yet made)
+     - grid model of crinoid_fdb 21 (1.63% and 1.91%); ir check of
+       crinoid_fdb 22 and 24 (VDD 1.63%, VSS 1.91%)
    * - R23
      - The command write's decode reached the request gate, the bank command
        registers and the tree's request in one cycle and crossed ``u_bank1``

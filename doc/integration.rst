@@ -425,6 +425,40 @@ spread of the port registers about it is limited to 5% of the period.
      - -7.9 to +28.3 ps
      - not measured
 
+.. list-table:: Clocks at sign-off (crinoid_fdb 24 whole sign-off run, routed and extracted; not signed off)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - TT
+     - FF
+   * - Mean ``clk`` arrival at the top's registers
+     - 
+     - 637.4 ps
+     - 490.9 ps
+     - 409.3 ps
+   * - Mean ``hclk`` arrival at the top's registers
+     - 
+     - 134.5 ps
+     - 98.9 ps
+     - 78.8 ps
+   * - ``clk`` port-register skew, 305 registers
+     - 50 ps
+     - 23.4 ps
+     - 26.2 ps
+     - 26.2 ps
+   * - ``hclk`` port-register skew, 86 registers
+     - 125 ps
+     - 16.3 ps
+     - 10.1 ps
+     - 6.6 ps
+   * - Clock-pin slew, 8,137 pins
+     - 60 ps at TT
+     - 
+     - 43.0 ps
+     - 
+
 .. list-table:: Partition clock insertion, ``clk`` pin to the mean at the registers (views of fdb_bank 6 and fdb_tree 6)
    :header-rows: 1
 
@@ -772,17 +806,23 @@ new assembly has not been run, so that margin is unchecked.
 Top sign-off
 ------------
 
-The top's last whole sign-off run, on crinoid_fdb 22, fails on slack,
-electrical and clocks, and passes every other check, IR included (VDD 1.63%,
-VSS 1.91%). Run 23, routed to zero violations, had a sign-off run of slack,
-clocks, electrical, placement and routing only. Its port registers lie within
-48.5 ps of the mean at every corner, and ``test_mode`` now has an input
-buffer and meets its slew limit. Setup is -207.1 ps at SS on the command
-engine's write decode, hold -31.7 ps at FF on 970 endpoints, 83 pins of the
-nets led through the bank channel exceed the slew limit (up to 631 ps at
-SS), and three clock pins reach 63.7 ps at TT. The run records of top runs
-22 and 23 give the causes. The scan shift simulation passes every chain of
-run 23's final netlists.
+The top's latest whole sign-off run is on crinoid_fdb 24, built with a
+repeater island in the middle of the channel between ``u_bank1`` and
+``u_bank3``. Its verdict is SIGNOFF FAIL: 25 checks pass, slack is open,
+and crossings fails. It passes DRC, LVS, routing, power (256.9 mW at TT on
+the workload) and IR (VDD 1.63%, VSS 1.91%). Hold is met at every corner
+(+1.2 ps at FF), the slew limit is met (worst 308.6 ps at SS), and clocks
+are met: port-register skew is 23.4 ps at SS and clock-pin slew 43.0 ps at
+TT.
+
+- Setup is -65.3 ps at SS on 59 endpoints, on the access port's write
+  decode into the aging and command registers.
+- Crossings fails because scan chain 4 ends on the ``ack`` synchronizer's
+  first stage, so that its output also feeds ``scan_out[4]``. The chain
+  stage is corrected in the flow, but no routed run has been made with it.
+
+The scan shift simulation passes every chain of run 24's final netlists.
+The run record of top run 24 gives the causes.
 
 Scan
 ----
@@ -893,11 +933,12 @@ Views
 ``make handoff`` collects every level's views into ``build/handoff``, each
 named after its level and corner (for example ``fdb_bank.lef`` and
 ``fdb_bank_slow.lib``), checks each view with the tool that reads it, and
-writes a ``README.txt`` with the results. On crinoid_fdb 22 it wrote 35
-files (696 MB) in 700 s, and every view passed its read-back check: the bank
+writes a ``README.txt`` with the results. On crinoid_fdb 24 it wrote 35
+files (707 MB) in 629 s, and every view passed its read-back check: the bank
 with 192 pins and 24,693 nets, the tree with 430 pins and 15,254 nets, the
-top with its two constraint files and the flat port table of the same
-sign-off files. The top's views come from a database that is not signed off
+top with 369 pins and 35,591 nets, its two constraint files and the flat
+port table of the same sign-off files. The top's views come from a database
+that is not signed off
 (Top sign-off above).
 
 .. list-table:: Views in ``build/handoff`` (level L is ``fdb_bank``, ``fdb_tree`` or ``crinoid_fdb``)
@@ -980,28 +1021,29 @@ Open items
    * - Item
      - Status
      - Run
-   * - Top setup and hold
-     - -207.1 ps at SS, -31.7 ps at FF in ``func``: not met (run 22:
-       -171.1 and -52.5 ps)
-     - crinoid_fdb 23 sign-off run of slack, clocks, electrical, placement
-       and routing
-   * - Top slew and clocks
-     - slew up to 631 ps on 83 pins of the channel lead nets against
-       320 ps; clock slew 63.7 ps at TT against 60 on 3 pins; port-register
-       skew met (48.5 ps)
-     - crinoid_fdb 23, same run
+   * - Top setup
+     - -65.3 ps at SS in ``func`` (59 endpoints): not met; hold met
+       (+1.2 ps at FF)
+     - crinoid_fdb 24 whole sign-off run
+   * - Top clock-domain crossings
+     - Fails: scan chain 4 ends on the ``ack`` synchronizer's first stage,
+       which then feeds ``scan_out[4]``; the chain stage is corrected, not
+       yet routed
+     - crinoid_fdb 24 whole sign-off run
    * - Flat timing of the routed assembly, per port
-     - Fails: setup -174.3 ps, hold -52.5 ps in the top's own logic; hold at
-       FF on the partitions' ``evt_`` (-36.0 ps) and ``fres_`` (-22.9 ps)
-       outputs. Each port's slack is in the flat timing's port table.
-     - crinoid_fdb 22
+     - Fails: setup -65.3 ps in the top's own logic, and -42.3 ps on the
+       reset into the banks' ``reset_n`` registers; hold -7.4 ps at FF
+       behind ``u_bank0``'s ``evt_`` outputs; ``fres_`` meets
+       (+12.2 ps). Each port's slack is in the flat timing's port table.
+     - crinoid_fdb 24
    * - Timing ECO on the routed top
-     - Its repairs could not be routed (a pin without access, then 9,742
-       violations); the top is built from the clean route
+     - Its repairs could not be routed on run 22 (a pin without access,
+       then 9,742 violations); not run on run 24, which needed no hold
+       repair
      - crinoid_fdb 22
    * - Bank hold margin in flat timing
      - +4.1 ps alone and +4.1 ps flat
-     - fdb_bank 6, flat timing of crinoid_fdb 22
+     - fdb_bank 6, flat timing of crinoid_fdb 24
    * - M8 and M9 power over the PLL keep-out
      - Present. To be cleared only if the PLL needs those layers.
      - crinoid_fdb 22

@@ -245,3 +245,12 @@ the last column.
      - 0 (router), 0 antenna
      - 463.104 x 289.440 um
      - ``top_route_4.rst``
+   * - crinoid_fdb 24, repeater island in the east bank channel, clock slew aim of 40 ps (commit 40a195d)
+     - routed, GDS, whole sign-off run (slack open; crossings fails on chain 4's end; clocks and electrical met)
+     - -65.3 (sign-off); -25.1 at global route
+     - -1,220
+     - +1.2 (sign-off)
+     - 0
+     - 0 (router), 0 antenna; DRC and LVS pass
+     - 463.104 x 289.440 um, 34,749 top cells
+     - ``top_route_5.rst``

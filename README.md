@@ -10,35 +10,43 @@ ASAP7 for 1.0 GHz at the slow corner, as a top level (`crinoid_fdb`) with four
 copies of a bank partition (`fdb_bank`, `u_bank0` to `u_bank3`) and one tree
 partition (`fdb_tree`, `u_tree`), 52 SRAMs in all.
 
-![Top level routed on the partitions' views, signal wires shown (run crinoid_fdb 23)](doc/images/crinoid_fdb_final.png)
+![Top level routed on the partitions' views, signal wires shown (run crinoid_fdb 24)](doc/images/crinoid_fdb_final.png)
 
 The design is **not signed off**. Both partitions are: their whole `signoff`
 runs give SIGNOFF PASS (fdb_bank 7 and fdb_tree 7 on commit `92e2d1d`,
 recorded in `runs/signoff.csv`), and so do their `--release` runs on commit
-`e107f50`.
-The top's last whole sign-off run is on crinoid_fdb 22 (commit `fbfdb1f`): it
-passes function, coverage, mutants, equivalence, crossings, DRC, LVS,
-routing, power and IR (VDD 1.63%, VSS 1.91%), and fails slack (setup
--171.1 ps at SS, hold -52.5 ps at FF), electrical and clocks. The next run,
-crinoid_fdb 23 (commits `5a5581a`, `e107f50`), routed to zero violations
-with a longer west channel pocket, the command engine's data side kept by
-the tree, `test_mode` buffered and hold repaired at global route. Its
-sign-off run covered slack, clocks, electrical, placement and routing only,
-since a whole run did not fit the session: port-register skew now meets at
-every corner (48.5 ps), `test_mode` and the pocket's scan enables meet their
-slew limit, and hold is -31.7 ps at FF, but setup is -207.1 ps on the
-command write's decode, which crosses u_bank1 twice, the channel lead nets
-reach 631 ps of slew (83 pins) and three clock pins 63.7 ps at TT. Flat
-timing, the SLVT share and the hand-off views rest on run 22, the last run
-with a whole sign-off run. What is open is listed in `signoff/pending`, with
-the cause of each and the attempts made (`runs/top_route_4.rst`). The RTL
-is frozen as of commit `ce51795`, with two changes since (the read stations,
-`fe0ffad`, and the command issue station, `5f97500`). The table gives each
-target against the latest figure, with the run and commit that made it.
-Release 1.0 is not made: the top is not signed off, and the release rests on
-a whole sign-off run of the best routed top, which run 23 did not get.
-`make handoff` builds and reads back every view of run 22 (35 files, all
-checks pass).
+`e107f50`. The top's latest whole sign-off run is on crinoid_fdb 24, built
+by the flow of commit `40a195d`. That run adds a repeater island in the
+middle of the channel between u_bank1 and u_bank3. Its verdict is SIGNOFF
+FAIL, and it passes function, coverage, mutants, equivalence, DRC, LVS,
+routing, power and IR (VDD 1.63%, VSS 1.91%). Hold is met (+1.2 ps at FF),
+and so are slew and clocks: port-register skew is 23.4 ps and clock-pin slew
+43.0 ps at TT. Those two checks failed the run only on their stale pending
+rows, which are now removed.
+
+Two checks stay open:
+
+- slack: setup is -65.3 ps at SS on 59 endpoints. The access port's write
+  decode serves registers on both sides of the channel and is placed by the
+  tree, so the path crosses the channel out and back. It has five attempts
+  (runs 20 to 24), each with its cause, in `signoff/pending`.
+- crossings: the chain stage ended chain 4 on the ack synchronizer's first
+  stage. Commit `3bb7484` corrects the stage, but no routed run has been
+  made with it.
+
+Flat timing of run 24 misses setup by 65.3 ps and hold by 7.4 ps, and it
+misses the reset into the banks' `reset_n` registers by up to 42.3 ps
+(`runs/flat_timing.rst`). The record of the run is `runs/top_route_5.rst`.
+The RTL is frozen as of commit `ce51795`, with two changes since: the read
+stations (`fe0ffad`) and the command issue station (`5f97500`). The table
+gives each target against the latest figure, with the run and commit that
+made it.
+
+Release 1.0 is not made. The top is not signed off, and the crossings miss
+on run 24 is new, with one attempt and a fix that has not yet been routed.
+The issue's rule allows a release from the best routed top only where each
+open target has been missed three times. `make handoff` builds and reads
+back every view of run 24 (see the integration notes).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -46,30 +54,31 @@ checks pass).
 | Latency, descriptor to result | at most 18 cycles | 14 (every descriptor) | signoff bench, fdb_tree 6 sign-off run, `55381a6` |
 | Bank setup and hold, routed | met | +78.4 ps, +4.1 ps, both modes, SS and FF | fdb_bank 6 sign-off run, PASS, `55381a6` |
 | Tree setup and hold, routed | met | +69.2 ps, +10.6 ps, both modes, SS and FF | fdb_tree 6 sign-off run, PASS, `55381a6` |
-| Top setup and hold, routed | met | -207.1 ps at SS, -31.7 ps at FF (func; 131 and 970 endpoints): not met; run 22: -171.1 and -52.5 ps | crinoid_fdb 23 sign-off run of slack, clocks, electrical, placement and routing, `e107f50`; run 22 whole run, `fbfdb1f` |
-| Slew, top | at most 320 ps | 631 ps at SS on 83 pins (channel lead buffers' inputs): not met; run 22: 552 ps on 125 pins | crinoid_fdb 23 sign-off run (electrical), `e107f50` |
-| Flat timing across the levels | met | setup -174.3 ps, hold -52.5 ps (func), hold -49.7 ps (shift): not met; partitions' own paths met | `make flat-timing` on crinoid_fdb 22, `fbfdb1f` |
-| Port-register skew, top | within 50 ps | 48.5 ps at SS, 40.8 at TT, 38.5 at FF, 0 of 305 over | crinoid_fdb 23 sign-off run (clocks), `e107f50` |
+| Top setup and hold, routed | met | setup -65.3 ps at SS (59 endpoints): not met; hold +1.2 ps at FF: met; run 23: -207.1 and -31.7 ps | crinoid_fdb 24 whole sign-off run, `40a195d` |
+| Slew, top | at most 320 ps | 308.6 ps at SS, 0 pins over; run 23: 631 ps on 83 pins | crinoid_fdb 24 sign-off run (electrical), `40a195d` |
+| Flat timing across the levels | met | setup -65.3 ps (func, SS, top's own logic), hold -7.4 ps (func, FF, behind u_bank0's `evt_`): not met; banks' `reset_n` -42.3 ps; shift met; tree met | `make flat-timing` on crinoid_fdb 24, `40a195d` |
+| Port-register skew, top | within 50 ps | 23.4 ps at SS, 26.2 at TT and FF, 0 of 305 over | crinoid_fdb 24 sign-off run (clocks), `40a195d` |
 | Port-register skew, partitions | within 50 ps | bank 22.5 ps, tree 15.2 ps | fdb_bank 6, fdb_tree 6 sign-off runs, `55381a6` |
-| Clock-pin slew at TT | at most 60 ps | bank 52.4 ps, tree 27.1 ps; top 63.7 ps (3 of 8,133 pins over) | sign-off runs, `55381a6`; crinoid_fdb 23, `e107f50` |
+| Clock-pin slew at TT | at most 60 ps | bank 52.4 ps, tree 27.1 ps; top 43.0 ps (0 of 8,137 pins over) | sign-off runs, `55381a6`; crinoid_fdb 24, `40a195d` |
 | IR drop, partitions fed at the top's vias | 1% | bank 0.42%, tree 0.63% | fdb_bank 6, fdb_tree 6 sign-off runs, `55381a6` |
-| IR drop, top fed at the bumps | 2% | VDD 1.63%, VSS 1.91% | crinoid_fdb 22 sign-off run, `fbfdb1f` |
-| SLVT share of all cells | at most 28% | 6.7% of 138,514 cells | `make check-vt-share` on crinoid_fdb 22, `fbfdb1f` |
+| IR drop, top fed at the bumps | 2% | VDD 1.63%, VSS 1.91% | crinoid_fdb 24 sign-off run, `40a195d` |
+| SLVT share of all cells | at most 28% | 6.4% of 144,360 cells | `make check-vt-share` on crinoid_fdb 24, `40a195d` |
 | Bank utilization at freeze | 54% | 54.0% placed; 57.8% routed | `runs/bank_place_1.rst`; fdb_bank 6 |
 | Tree utilization at freeze | 52% | 52.0% placed; 53.0% routed | `runs/tree_place_1.rst`; fdb_tree 6 |
-| Top outline | 1.6:1 on the row and site grid | 463.104 x 289.440 um, n = 1072 | `make check-top` on the final database of crinoid_fdb 22, `fbfdb1f` |
-| Die area | top at most 134,041 um2, bank 18,569, tree 30,483 | 134,040.8, 18,568.4 and 30,482.2 um2 | crinoid_fdb 22; fdb_bank 6, fdb_tree 6 |
-| Plain channels between partitions | at most 12 um | 10.80 and 10.87 um | `make check-top` on crinoid_fdb 22 |
-| PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `make check-top` on crinoid_fdb 22 |
+| Top outline | 1.6:1 on the row and site grid | 463.104 x 289.440 um, n = 1072 | `make check-top` on the final database of crinoid_fdb 24, `40a195d` |
+| Die area | top at most 134,041 um2, bank 18,569, tree 30,483 | 134,040.8, 18,568.4 and 30,482.2 um2 | crinoid_fdb 24; fdb_bank 6, fdb_tree 6 |
+| Plain channels between partitions | at most 12 um | 10.80 and 10.87 um | `make check-top` on crinoid_fdb 24 |
+| PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `make check-top` on crinoid_fdb 24 |
 | Partition DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS pass, 0 router violations | fdb_bank 6, fdb_tree 6 sign-off runs |
-| Top DRC, LVS | clean | DRC pass, LVS pass | crinoid_fdb 22 sign-off run, `fbfdb1f` |
-| Global route, top | no overflow | 0 gcells over | crinoid_fdb 23, `e107f50` |
-| Detailed route, top | 0 violations | 0 violations, 0 antenna violations | crinoid_fdb 23, `e107f50` |
-| Scan shift, every chain | passes | 13 chains pass on the final netlists, 303 lock-up latches | `make scan-shift` on crinoid_fdb 23 |
-| Power | reported | bank 44.8 mW, tree 57.9 mW, top 261.4 mW (TT, workload) | fdb_bank 6, fdb_tree 6, crinoid_fdb 22 sign-off runs |
+| Top DRC, LVS | clean | DRC pass, LVS pass | crinoid_fdb 24 sign-off run, `40a195d` |
+| Clock-domain crossings, top | pass | fail: chain 4 ends on the ack synchronizer's first stage; fixed in the flow by `3bb7484`, not yet routed | crinoid_fdb 24 sign-off run (crossings), `40a195d` |
+| Global route, top | no overflow | 0 gcells over | crinoid_fdb 24, `40a195d` |
+| Detailed route, top | 0 violations | 0 violations, 0 antenna violations | crinoid_fdb 24, `40a195d` |
+| Scan shift, every chain | passes | 13 chains pass on the final netlists, 307 lock-up latches | `make scan-shift` on crinoid_fdb 24 |
+| Power | reported | bank 44.8 mW, tree 57.9 mW, top 256.9 mW (TT, workload) | fdb_bank 6, fdb_tree 6, crinoid_fdb 24 sign-off runs |
 | Mutants | 85% of 30, 70% of 20 | bank 93.3% and 95.0%, tree 100% and 90.0% | fdb_bank 6, fdb_tree 6 sign-off runs |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, CI |
-| Cells | bank about 22,000, tree about 19,000, top about 21,700 | bank 17,225 synthesized, 23,954 routed; tree 9,804 and 13,795; top 21,703 synthesized, 28,903 routed | synthesis; fdb_bank 6, fdb_tree 6, crinoid_fdb 22 |
+| Cells | bank about 22,000, tree about 19,000, top about 21,700 | bank 17,225 synthesized, 23,954 routed; tree 9,804 and 13,795; top 21,698 synthesized, 34,749 routed | synthesis; fdb_bank 6, fdb_tree 6, crinoid_fdb 24 |
 
 ## Tools
 

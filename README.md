@@ -100,11 +100,10 @@ floorplan and scan target checks (the top on budget abstracts of the
 partitions, in `build/crinoid_fdb_budget`), and `signoff run --early` on
 every level. The function checks, the partitions and the top run as three
 lanes side by side, each step with its log in `build/ci/`. A dry run from a
-clean clone of commit `0b1748b` with an empty HOME took 24 minutes (12 steps
-passed, 0 failed). The top lane is the longest: its placement now runs the
-global placer twice, since the command engine's data side is placed by the
-tree and the rest placed again around it (23 minutes, against 18 for the
-whole dry run before). Other targets:
+clean clone of commit `3bb7484` with an empty HOME took 16 minutes (12 steps
+passed, 0 failed). The top lane is the longest (16 minutes: its placement
+runs the global placer twice, since the command engine's data side is placed
+by the tree and the rest placed again around it). Other targets:
 
 | Target | What it does |
 |---|---|

@@ -819,7 +819,8 @@ TT.
   decode into the aging and command registers.
 - Crossings fails because scan chain 4 ends on the ``ack`` synchronizer's
   first stage, so that its output also feeds ``scan_out[4]``. The chain
-  stage is corrected in the flow, but no routed run has been made with it.
+  stage is corrected in the flow, and sign-off's crossings check passes on
+  its database, but no routed run has been made with it.
 
 The scan shift simulation passes every chain of run 24's final netlists.
 The run record of top run 24 gives the causes.

@@ -193,8 +193,13 @@ happened to take; run 23's partial run did not run crossings. Commit
 ``3bb7484`` corrects the stage. Run on this run's clock-tree database in a
 scratch folder, it finds the req, ack and ready synchronizers' first stages
 and ends chain 4 on ``u_ack_sync.sync_out``. It still makes 307 lock-up
-latches, and shift hold on every scan input stays at +9.8 ps at FF. A
-routed run with it has not been made, so crossings stays failed on run 24.
+latches, and shift hold on every scan input stays at +9.8 ps at FF.
+Sign-off's crossings check alone (``signoff run --only crossings``, from a
+copy of the configuration outside the repository that names the chain
+stage's database in place of the final one) passes on that database (7 of 7
+items). On run 24's own chain-stage database it fails as on the final one.
+A routed run with the corrected stage has not been made, so crossings
+stays failed on run 24.
 
 Own checks on the same files
 ----------------------------

@@ -31,8 +31,9 @@ Two checks stay open:
   tree, so the path crosses the channel out and back. It has five attempts
   (runs 20 to 24), each with its cause, in `signoff/pending`.
 - crossings: the chain stage ended chain 4 on the ack synchronizer's first
-  stage. Commit `3bb7484` corrects the stage, but no routed run has been
-  made with it.
+  stage. Commit `3bb7484` corrects the stage. Sign-off's crossings check
+  passes on the corrected stage's database of run 24, but no routed run has
+  been made with it.
 
 Flat timing of run 24 misses setup by 65.3 ps and hold by 7.4 ps, and it
 misses the reset into the banks' `reset_n` registers by up to 42.3 ps
@@ -71,7 +72,7 @@ back every view of run 24 (see the integration notes).
 | PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `make check-top` on crinoid_fdb 24 |
 | Partition DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS pass, 0 router violations | fdb_bank 6, fdb_tree 6 sign-off runs |
 | Top DRC, LVS | clean | DRC pass, LVS pass | crinoid_fdb 24 sign-off run, `40a195d` |
-| Clock-domain crossings, top | pass | fail: chain 4 ends on the ack synchronizer's first stage; fixed in the flow by `3bb7484`, not yet routed | crinoid_fdb 24 sign-off run (crossings), `40a195d` |
+| Clock-domain crossings, top | pass | fail: chain 4 ends on the ack synchronizer's first stage; fixed in the flow by `3bb7484` (crossings passes on its chain-stage database), not yet routed | crinoid_fdb 24 sign-off run (crossings), `40a195d` |
 | Global route, top | no overflow | 0 gcells over | crinoid_fdb 24, `40a195d` |
 | Detailed route, top | 0 violations | 0 violations, 0 antenna violations | crinoid_fdb 24, `40a195d` |
 | Scan shift, every chain | passes | 13 chains pass on the final netlists, 307 lock-up latches | `make scan-shift` on crinoid_fdb 24 |

@@ -22,9 +22,11 @@ to two neighbours. That one cause gave three misses:
   over 320 ps);
 - the command write's decode lost 146 and 236 ps on its two crossings
   (``access_index[5]`` to ``command_address[11]``, -207.1 ps);
-- the clock trunk crosses the channel twice (``wire9887`` to ``wire9869``,
-  107 ps at FF). Its two crossings came apart once routed, and that moved
-  hold on the request crossbar's queue entries by 40 ps from global route.
+- the clock trunk crosses the channel on two nets. One of them,
+  ``wire9887`` to ``wire9869``, takes 107 ps at FF, and the capture clock
+  of the worst hold path (a request crossbar queue entry, -31.7 ps) runs
+  through it, while its launch clock does not cross. Hold there moved by
+  40 ps from global route to sign-off.
 
 The keep-out stage now keeps the rows of the channel's middle 30 um
 (x 221.061 to 251.061 um, 32 rows) as a repeater island. A placement
@@ -54,7 +56,7 @@ run's scan database, and not committed:
    * - Variant
      - Setup at SS
      - TNS
-   * - Taken: run 23's placement script
+   * - Taken: run 23's placement script, with the island opened
      - -43.0 ps
      - -1,201.7 ps
    * - Only cells that feed nothing but the read word move by the tree, and
@@ -66,9 +68,9 @@ run's scan database, and not committed:
      - -81.8 ps (``way``)
      - -66,514.6 ps
 
-Neither variant keeps the decode on one side: the placer moves the shared
-decode gates by the tree either way, and holding them in place spoils the
-placement around them.
+Neither variant keeps the decode on one side. In the first, the placer
+still moved the shared decode gates by the tree; in the second, holding
+them in place spoiled the placement around them.
 
 Clock tree to global route
 --------------------------
@@ -115,7 +117,7 @@ across the channel.
 Detailed route
 --------------
 
-``make top-route`` on twelve threads, alone on the machine: 13,123
+``make top-route`` on twelve threads: 13,123
 violations after the first pass, then 1,988, 1,318, 34, 4, 4 and 0, and no
 antenna violation, in 1 hour 39 minutes of routing (run 23: 2 hours 17
 minutes, shared with other runs). ``make top-gds`` then built the final

@@ -235,7 +235,7 @@ Next run
   spine, gave worse placements. The step left is in the RTL: a register
   station on the access strobe and index by each side, or a decode copy per
   side kept apart through synthesis. That is an architecture change, with
-  the review that the issue asks for.
+  an independent reading recorded in the review table.
 - Rerun from the chain stage with commit ``3bb7484``, so that chain 4 ends
   off the ack synchronizer's first stage; then the crossings check passes
   or shows the next cause.

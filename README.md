@@ -35,9 +35,9 @@ Two checks stay open:
   passes on the corrected stage's database of run 24, but no routed run has
   been made with it.
 
-Flat timing of run 24 misses setup by 65.3 ps and hold by 7.4 ps, and it
-misses the reset into the banks' `reset_n` registers by up to 42.3 ps
-(`runs/flat_timing.rst`). The record of the run is `runs/top_route_5.rst`.
+Flat timing of run 24, which rests on a typical-only SRAM model, misses
+setup by 65.3 ps and hold by 7.4 ps, and it misses the reset into the
+banks' `reset_n` registers by up to 42.3 ps (`runs/flat_timing.rst`). The record of the run is `runs/top_route_5.rst`.
 The RTL is frozen as of commit `ce51795`, with two changes since: the read
 stations (`fe0ffad`) and the command issue station (`5f97500`). The table
 gives each target against the latest figure, with the run and commit that
@@ -45,8 +45,8 @@ made it.
 
 Release 1.0 is not made. The top is not signed off, and the crossings miss
 on run 24 is new, with one attempt and a fix that has not yet been routed.
-The issue's rule allows a release from the best routed top only where each
-open target has been missed three times. `make handoff` builds and reads
+A release may rest on the best routed top only where each open target has
+been missed three times. `make handoff` builds and reads
 back every view of run 24 (see the integration notes).
 
 | Target | Specification | Measured | Run, commit |

@@ -254,3 +254,12 @@ the last column.
      - 0 (router), 0 antenna; DRC and LVS pass
      - 463.104 x 289.440 um, 34,749 top cells
      - ``top_route_5.rst``
+   * - crinoid_fdb 25, chain stage keeps synchronizer first stages off a chain's end (commit 3bb7484), from run 24's clock tree
+     - global route; crossings check alone passes on its database; not routed
+     - -27.1 (global route, func)
+     - -190.3
+     - +19.8 (global route)
+     - 0
+     - -
+     - 463.104 x 289.440 um
+     - ``top_route_5.rst``

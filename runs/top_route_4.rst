@@ -85,7 +85,9 @@ shift and func hold on every scan input met at FF (+9.8 and +2.8 ps).
    * - Global route (0 gcells over)
      - -60.7 ps, TNS -763
      - +7.1 ps
-     - 17 hold buffers and one resize repair hold; setup then misses on
+     - hold repaired with a 25 ps margin (the repair's summary line reads
+       17 buffers, but 8,110 more hold buffers stand in the database than
+       after the repair stage; corrected in run 24's record); setup then misses on
        ``command_address`` and on the output buffer's ``res_data``
    * - Run 22 at global route
      - -115.6 ps, TNS -766
@@ -167,7 +169,8 @@ What moved, and why
   further 146 ps.
 - ``test_mode`` and the ``scan_en`` branch into the pocket meet their slew
   limit; the channel lead nets now do not.
-- Hold at global route was met (+7.1 ps at FF after 17 buffers), but routed
+- Hold at global route was met (+7.1 ps at FF after about 8,100 hold
+  buffers; first recorded as 17), but routed
   it is -31.7 ps: the clock nets' routed wires again move the request
   crossbar's branches apart, as in run 22.
 - The port registers now sit within 48.5 ps of the mean at every corner;

@@ -102,8 +102,19 @@ Clock tree to global route
      - -159.8 ps, TNS -2,906; -51.5 ps, TNS -4,174
    * - Global route (0 gcells over)
      - -25.1 ps, TNS -344.9
-     - +19.6 ps
-     - -60.7 ps, TNS -763; +7.1 ps
+     - +19.6 ps; 8,066 hold buffers for the 25 ps margin
+     - -60.7 ps, TNS -763; +7.1 ps; 8,110 hold buffers
+
+The hold repair at global route, with its 25 ps margin on the written
+estimates, adds about 8,000 hold buffers in both runs. The counts are of
+cells named by the hold repair in the global route database against the
+repair stage's (8,563 against 497 here, 9,014 against 904 in run 23). Run
+23's record gave 17, read from the repair's summary line, whose buffer
+column does not count them all (its area column reads +0.8% in both runs).
+At this margin the stage trades area
+and the spine's room for hold that then holds once routed (+1.2 ps at
+FF). A smaller margin, or one that applies only to paths whose clocks
+cross the channel, is open for a later run.
 
 The lead stage found 5 nets to lead at global route and none after its
 repair (304 and 16 in run 23), since the repairs had already put buffers
@@ -202,6 +213,25 @@ stage's database in place of the final one) passes on that database (7 of 7
 items). On run 24's own chain-stage database it fails as on the final one.
 A routed run with the corrected stage has not been made, so crossings
 stays failed on run 24.
+
+Run 25, to global route
+-----------------------
+
+With the corrected chain stage (commit ``3bb7484``), ``make top-grt`` ran
+the chain, repair and global route stages again on run 24's clock-tree
+database (eight threads). It was not routed, since a detailed route and a
+whole sign-off run did not fit the session.
+
+- Chains: 3 synchronizer first stages found, 307 lock-up latches, shift
+  hold on every scan input +9.8 ps at FF. Chain 4 ends on
+  ``u_ack_sync.sync_out``.
+- Repair: as run 24 (setup -9.7 ps, hold -1.3 ps, 485 and 12 hold
+  buffers).
+- Global route: 0 gcells over, setup -27.1 ps at SS, hold +19.8 ps at FF,
+  7,326 hold buffers at the 25 ps margin.
+- Sign-off's crossings check alone, run on this global-route database
+  through a copy of the configuration outside the repository: PASS, 7 of 7
+  items.
 
 Own checks on the same files
 ----------------------------

@@ -32,7 +32,8 @@ Two checks stay open:
   (runs 20 to 24), each with its cause, in `signoff/pending`.
 - crossings: the chain stage ended chain 4 on the ack synchronizer's first
   stage. Commit `3bb7484` corrects the stage. Sign-off's crossings check
-  passes on the corrected stage's database of run 24, but no routed run has
+  passes on its chain-stage database and on the global-route database of
+  run 25, which reran the stages from the chains on, but no routed run has
   been made with it.
 
 Flat timing of run 24, which rests on a typical-only SRAM model, misses

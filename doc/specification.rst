@@ -177,7 +177,14 @@ Top
   request gate, the bank command registers and the tree's request in one
   cycle and crossed ``u_bank1`` up to four times (-134.6 ps at global route
   in top run 21). Software sees no difference, since a new access needs at
-  least four cycles of the handshake.
+  least four cycles of the handshake. The access's write flag, index and
+  write data are captured in four copies. One serves the command engine's
+  command side (CMD, ADDR and SRC), one its data side by the tree (the key,
+  the write data words and the read word), one the aging unit and one the
+  counters. Each copy has a clock gate of its own, so that synthesis keeps
+  it, and each unit decodes its writes from its own copy beside it. With one copy, the shared write decode was placed
+  by the tree, and the aging timer's load crossed the channel between
+  ``u_bank1`` and ``u_bank3`` out and back (-65.3 ps at SS in top run 24).
 
 Bank partition
 ~~~~~~~~~~~~~~
@@ -578,11 +585,13 @@ RTL freeze
 
 The RTL is frozen as of commit ``ce51795``. From then on an RTL change cites
 the report, review finding or failing test that calls for it, and CI runs
-coverage as well as the bench and its mutants. Two changes have followed:
+coverage as well as the bench and its mutants. Three changes have followed:
 the read stations of the register access (commit ``fe0ffad``), from the setup
 miss of the access port's read data on the first routed top (review rows R16
-and R19), and the command engine's issue station, from the setup miss of the
-command write's decode at global route in top run 21 (review row R23).
+and R19), the command engine's issue station, from the setup miss of the
+command write's decode at global route in top run 21 (review row R23), and
+the access copies for each unit, from the setup miss of the access write
+decode in top run 24 (review row R24).
 
 At freeze the partitions keep the cores of their first placement, on which
 the project's own check measures 54.0% in the bank (17,984 um2 core,

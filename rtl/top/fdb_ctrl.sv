@@ -77,6 +77,14 @@ module fdb_ctrl (
   logic        access_write;
   logic [5:0]  access_index;
   logic [31:0] access_wdata;
+  logic        data_write;
+  logic [5:0]  data_index;
+  logic [31:0] data_wdata;
+  logic        age_write;
+  logic [5:0]  age_index;
+  logic [31:0] age_wdata;
+  logic        counter_write;
+  logic [5:0]  counter_index;
   logic        access_error;
   logic [31:0] age_rdata;
   logic [31:0] cmd_rdata;
@@ -131,6 +139,14 @@ module fdb_ctrl (
     .access_write (access_write),
     .access_index (access_index),
     .access_wdata (access_wdata),
+    .data_write   (data_write),
+    .data_index   (data_index),
+    .data_wdata   (data_wdata),
+    .age_write    (age_write),
+    .age_index    (age_index),
+    .age_wdata    (age_wdata),
+    .counter_write(counter_write),
+    .counter_index(counter_index),
     .access_rdata (age_station | cmd_station | counter_station),
     .access_error (error_station)
   );
@@ -161,9 +177,9 @@ module fdb_ctrl (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .access        (access),
-    .access_write  (access_write),
-    .access_index  (access_index),
-    .access_wdata  (access_wdata),
+    .access_write  (age_write),
+    .access_index  (age_index),
+    .access_wdata  (age_wdata),
     .access_rdata  (age_rdata),
     .age_req_valid (age_req_valid),
     .age_req_bank  (age_req_bank),
@@ -180,6 +196,9 @@ module fdb_ctrl (
     .access_write    (access_write),
     .access_index    (access_index),
     .access_wdata    (access_wdata),
+    .data_write      (data_write),
+    .data_index      (data_index),
+    .data_wdata      (data_wdata),
     .access_rdata    (cmd_rdata),
     .access_error    (access_error),
     .cmd_bank_valid  (cmd_bank_valid),
@@ -211,8 +230,8 @@ module fdb_ctrl (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .access       (access),
-    .access_write (access_write),
-    .access_index (access_index),
+    .access_write (counter_write),
+    .access_index (counter_index),
     .access_rdata (counter_rdata),
     .evt_valid    (evt_valid),
     .evt_code     (evt_code),

@@ -21,6 +21,14 @@ module fdb_ctrl_access (
   output logic        access_write,
   output logic [5:0]  access_index,
   output logic [31:0] access_wdata,
+  output logic        data_write,
+  output logic [5:0]  data_index,
+  output logic [31:0] data_wdata,
+  output logic        age_write,
+  output logic [5:0]  age_index,
+  output logic [31:0] age_wdata,
+  output logic        counter_write,
+  output logic [5:0]  counter_index,
   input  logic [31:0] access_rdata,
   input  logic        access_error
 );
@@ -28,6 +36,9 @@ module fdb_ctrl_access (
   logic req_sync;
   logic start;
   logic capture_clk;
+  logic data_clk;
+  logic age_clk;
+  logic counter_clk;
   logic hold_clk;
   logic access_late;
 
@@ -62,6 +73,51 @@ module fdb_ctrl_access (
     access_write <= req_write;
     access_index <= req_index;
     access_wdata <= req_wdata;
+  end
+
+  // Copy it again for the command engine's data side, the aging unit and the
+  // counters
+  // Each copy has a gate of its own, so that synthesis keeps it apart and the
+  // placer can put it beside its unit. With one copy for every unit, the
+  // shared write decode was placed by the tree and the decode into the aging
+  // timer crossed the channel between u_bank1 and u_bank3 out and back
+  // (-65.3 ps at SS in top run 24).
+  fdb_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_write <= req_write;
+    data_index <= req_index;
+    data_wdata <= req_wdata;
+  end
+
+  fdb_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    age_write <= req_write;
+    age_index <= req_index;
+    age_wdata <= req_wdata;
+  end
+
+  fdb_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    counter_write <= req_write;
+    counter_index <= req_index;
   end
 
   // Perform the access in the cycle after the copy

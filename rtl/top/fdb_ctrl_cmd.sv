@@ -10,6 +10,9 @@ module fdb_ctrl_cmd (
   input  logic             access_write,
   input  logic [5:0]       access_index,
   input  logic [31:0]      access_wdata,
+  input  logic             data_write,
+  input  logic [5:0]       data_index,
+  input  logic [31:0]      data_wdata,
   output logic [31:0]      access_rdata,
   output logic             access_error,
 
@@ -62,6 +65,7 @@ module fdb_ctrl_cmd (
   localparam logic [2:0]  EVT_SW_DELETE = 3'd6;
 
   logic                   write_strobe;
+  logic                   data_strobe;
   logic                   cmd_write;
   logic                   key_low_write;
   logic                   key_high_write;
@@ -112,6 +116,7 @@ module fdb_ctrl_cmd (
 
   // Decode the command write
   assign write_strobe = access && access_write;
+  assign data_strobe  = access && data_write;
   assign cmd_write    = write_strobe && (access_index == CMD_ADDRESS[7:2]);
   assign new_op       = access_wdata[3:0];
   assign busy         = bank_pending || tree_pending;
@@ -139,8 +144,8 @@ module fdb_ctrl_cmd (
 
   // Clear the gated registers through their gates, with data 0 when no
   // load is due, so no reset term reaches the data
-  assign key_low_write  = write_strobe && (access_index == CMD_KEY_LO_ADDRESS[7:2]);
-  assign key_high_write = write_strobe && (access_index == CMD_KEY_HI_ADDRESS[7:2]);
+  assign key_low_write  = data_strobe && (data_index == CMD_KEY_LO_ADDRESS[7:2]);
+  assign key_high_write = data_strobe && (data_index == CMD_KEY_HI_ADDRESS[7:2]);
 
   fdb_clock_gate u_key_low_gate (
     .clk         (clk),
@@ -151,7 +156,7 @@ module fdb_ctrl_cmd (
 
   always_ff @(posedge key_low_clk) begin
     if (key_low_write) begin
-      key_low <= access_wdata;
+      key_low <= data_wdata;
     end else begin
       key_low <= '0;
     end
@@ -166,29 +171,29 @@ module fdb_ctrl_cmd (
 
   always_ff @(posedge key_high_clk) begin
     if (key_high_write) begin
-      key_high <= access_wdata[27:0];
+      key_high <= data_wdata[27:0];
     end else begin
       key_high <= '0;
     end
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_write_data
-    logic        word_write;
+    logic        word_load;
     logic        word_clk;
     logic [31:0] word;
 
-    assign word_write = write_strobe && (access_index == (CMD_WDATA_ADDRESS[7:2] + 6'(w)));
+    assign word_load = data_strobe && (data_index == (CMD_WDATA_ADDRESS[7:2] + 6'(w)));
 
     fdb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (word_write || !rst_n),
+      .enable      (word_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      if (word_write) begin
-        word <= access_wdata;
+      if (word_load) begin
+        word <= data_wdata;
       end else begin
         word <= '0;
       end
@@ -424,20 +429,20 @@ module fdb_ctrl_cmd (
   // Read the command registers
   always_comb begin
     access_rdata = '0;
-    if (access_index == CMD_ADDRESS[7:2]) begin
+    if (data_index == CMD_ADDRESS[7:2]) begin
       access_rdata = {busy, flag, 23'd0, way, op};
-    end else if (access_index == CMD_ADDR_ADDRESS[7:2]) begin
+    end else if (data_index == CMD_ADDR_ADDRESS[7:2]) begin
       access_rdata = 32'(command_address);
-    end else if (access_index == CMD_KEY_LO_ADDRESS[7:2]) begin
+    end else if (data_index == CMD_KEY_LO_ADDRESS[7:2]) begin
       access_rdata = key_low;
-    end else if (access_index == CMD_KEY_HI_ADDRESS[7:2]) begin
+    end else if (data_index == CMD_KEY_HI_ADDRESS[7:2]) begin
       access_rdata = 32'(key_high);
-    end else if (access_index == CMD_SRC_ADDRESS[7:2]) begin
+    end else if (data_index == CMD_SRC_ADDRESS[7:2]) begin
       access_rdata = 32'(source);
-    end else if (access_index[5:2] == CMD_WDATA_ADDRESS[7:4]) begin
-      access_rdata = write_data[access_index[1:0]];
-    end else if (access_index[5:2] == CMD_RDATA_ADDRESS[7:4]) begin
-      access_rdata = result[access_index[1:0]];
+    end else if (data_index[5:2] == CMD_WDATA_ADDRESS[7:4]) begin
+      access_rdata = write_data[data_index[1:0]];
+    end else if (data_index[5:2] == CMD_RDATA_ADDRESS[7:4]) begin
+      access_rdata = result[data_index[1:0]];
     end
   end
 

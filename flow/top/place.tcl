@@ -12,6 +12,40 @@ set dbu [$block getDbUnitsPerMicron]
 # Remove the synthesis buffers so that repair rebuffers against placed wires
 remove_buffers
 
+# Find the clk reset's drivers
+# The placer puts the inverter that drives most of the synchronized reset at
+# the centre of its loads, by the tree. In run 24 the reset then ran from the
+# spine to the tree's channel and back to the banks' rst_n pins (flat setup
+# -42.3 ps at u_bank1) and on to the command engine's request gate (-20.9
+# ps). Each gate within two levels of the synchronizer whose output has more
+# than reset_fanout loads is taken here, before timing-driven placement
+# buffers those nets, and is held on the synchronizer after the first
+# placement, so that the repairs build the reset's buffer tree from there.
+set reset_fanout 32
+set synchronizer [$block findInst u_clk_reset.u_stage2]
+if {$synchronizer eq "NULL"} { error "place: no u_clk_reset.u_stage2" }
+set reset_gates {}
+set front [list [[$synchronizer findITerm QN] getNet]]
+for {set depth 0} {$depth < 2} {incr depth} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set gate [$iterm getInst]
+      set master [$gate getMaster]
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DLL)} [$master getName]] || $gate in $reset_gates} continue
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[llength [[$output getNet] getITerms]] > $reset_fanout} { lappend reset_gates $gate }
+        lappend next [$output getNet]
+      }
+    }
+  }
+  set front $next
+}
+if {![llength $reset_gates]} { error "place: no gate with more than $reset_fanout loads behind u_clk_reset.u_stage2" }
+set reset_names [lmap gate $reset_gates {$gate getName}]
+
 # Global placement
 # At a target density of 0.80 the middle of the spine, between the bank pin
 # fields and the bank channel's mouth, was packed solid once the clock tree
@@ -23,11 +57,12 @@ puts "place: global placement"
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Keep the command engine's data side together beside the tree
-# Its data registers (the write words, the key, the maintenance request and
-# the tree's response) sit in the tree's channel by the maintenance pins,
-# but global placement left a few of them, and the read station cmd_station,
-# in the spine. In run 22 the read word then crossed u_bank1 three times on
-# its way from access_index to cmd_station (setup -138 ps at SS), and the
+# Its data registers (the write words, the key, the maintenance request, the
+# tree's response and the access copy they decode from) sit in the tree's
+# channel by the maintenance pins, but global placement left a few of them,
+# and the read station cmd_station, in the spine. In run 22 the read word then
+# crossed u_bank1 three times on its way from access_index to cmd_station
+# (setup -138 ps at SS), and the
 # stray registers' gated clocks spanned both sides (hold -52.5 ps at FF from
 # the write words to mnt_req_wdata, 195 ps apart at FF). Every register of
 # that side that lies west of the tree's channel is moved to it, at its own
@@ -35,7 +70,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 # again around it, so that the read mux follows its data.
 source $top_build/floorplan_plan.tcl
 set channel_x [expr {round(([lindex $plan_origin(u_tree) 0] - $plain_channel) * $dbu)}]
-set cmd_data_patterns {u_ctrl.cmd_station* u_ctrl.u_cmd.g_write_data* u_ctrl.u_cmd.key_low* u_ctrl.u_cmd.key_high*
+set cmd_data_patterns {u_ctrl.cmd_station* u_ctrl.u_access.data_* u_ctrl.u_access.u_data_gate*
+  u_ctrl.u_cmd.g_write_data* u_ctrl.u_cmd.key_low* u_ctrl.u_cmd.key_high*
   u_ctrl.u_cmd.result* u_ctrl.u_cmd.tree_rsp_* u_ctrl.u_cmd.mnt_req_* u_ctrl.u_cmd.u_key_high_gate*
   u_ctrl.u_cmd.u_key_low_gate* u_ctrl.u_cmd.u_request_gate* u_ctrl.u_cmd.u_result_gate* u_ctrl.u_cmd.u_tree_rsp_gate*}
 set cmd_data {}
@@ -120,13 +156,24 @@ foreach inst $cone {
   incr cone_moved
 }
 puts "place: $cone_moved of [llength $cone] cells of the read word's fan-in moved to the tree's channel"
-if {[llength $moved]} {
-  foreach inst $cmd_data { $inst setPlacementStatus FIRM }
-  # -incremental places only unplaced cells, so the placer starts again from
-  # the present locations instead
-  global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
-  foreach inst $cmd_data { $inst setPlacementStatus PLACED }
-}
+
+# Pull the clk reset's drivers back to its synchronizer
+lassign [$synchronizer getLocation] reset_x reset_y
+set reset_gates [lmap name $reset_names {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "place: reset gate $name is gone after global placement" }
+  set gate
+}]
+foreach gate $reset_gates { $gate setLocation $reset_x $reset_y }
+puts "place: [llength $reset_gates] reset gates moved to the synchronizer: $reset_names"
+
+# Place the rest again around the held cells
+# -incremental places only unplaced cells, so the placer starts again from
+# the present locations instead
+set held [concat $cmd_data $reset_gates]
+foreach inst $held { $inst setPlacementStatus FIRM }
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # Open the repeater island in the middle of the east bank channel to the
 # repairs from here on: global placement kept logic out of it, and the

@@ -6,8 +6,9 @@ it, looking for faults they could show with a concrete case. Findings R1 to
 R10 come from the review of the first plan, R11 to R14 from a second reading
 of it, R15 from a failing testbench run on the first RTL, R16 from the
 reading of the register stations added after the first routed top, R17
-to R22 from the review of the first routed top and its sign-off run, and R23
-from the reading of the command engine's issue station. The fix of each is in the specification or the interface
+to R22 from the review of the first routed top and its sign-off run, R23
+from the reading of the command engine's issue station, and R24 from two
+readings of the access copies. The fix of each is in the specification or the interface
 document, and the last column names the testbench run (``+test=NAME``), model
 or flow run that covers it.
 
@@ -242,3 +243,26 @@ or flow run that covers it.
        Control description); the reset path is cut with the partitions' own
        reset cut.
      - bench (16 items) and mutants; setup of crinoid_fdb 22
+   * - R24
+     - The captured write flag, index and write data of the register access
+       had one copy for the command engine, the aging unit and the counters.
+       Its shared decode gates were placed by the tree, so the aging timer's
+       load crossed the channel between ``u_bank1`` and ``u_bank3`` out and
+       back (-65.3 ps at SS in crinoid_fdb 24). Two readings of the copies
+       found no functional fault. An equivalence simulation of the control
+       block against the previous RTL, with random accesses to every clk
+       register, random resets and ``scan_en`` pulses, gave no mismatch in
+       607,084 cycles (29,608 accesses), and four broken copies were all
+       caught. The readings noted that the copies rest on synthesis keeping
+       them apart, and that CMD, ADDR and SRC are read back through the
+       data side's copy.
+     - moderate
+     - Four copies, for the command side, the data side, the aging unit and
+       the counters, each behind a clock gate of its own (the
+       specification's Control description). The synthesized netlist holds
+       all four, and the placement stage keeps the data side's copy with the
+       data side in the tree's channel.
+     - bench (16 items), coverage, mutants (2 of 2), handshake sweep and
+       four-state reset on the new RTL; placement of crinoid_fdb 26 (setup
+       +0.5 ps at SS, TNS 0) and its global route (-7.7 ps), where the
+       access paths left the worst list

@@ -1024,12 +1024,15 @@ Open items
      - Run
    * - Top setup
      - -65.3 ps at SS in ``func`` (59 endpoints): not met; hold met
-       (+1.2 ps at FF)
-     - crinoid_fdb 24 whole sign-off run
+       (+1.2 ps at FF). Run 26, with the access copies and the reset's
+       driver at its synchronizer, reads -7.7 ps at global route and has
+       not been signed off.
+     - crinoid_fdb 24 whole sign-off run; crinoid_fdb 26
    * - Top clock-domain crossings
      - Fails: scan chain 4 ends on the ``ack`` synchronizer's first stage,
-       which then feeds ``scan_out[4]``; the chain stage is corrected, not
-       yet routed
+       which then feeds ``scan_out[4]``; the chain stage is corrected and
+       passes the crossings check at global route (run 25), but no routed
+       run with it has been signed off
      - crinoid_fdb 24 whole sign-off run
    * - Flat timing of the routed assembly, per port
      - Fails: setup -65.3 ps in the top's own logic, and -42.3 ps on the

@@ -255,7 +255,7 @@ the last column.
      - 463.104 x 289.440 um, 34,749 top cells
      - ``top_route_5.rst``
    * - crinoid_fdb 25, chain stage keeps synchronizer first stages off a chain's end (commit 3bb7484), from run 24's clock tree
-     - global route; crossings check alone passes on its database; not routed
+     - global route; crossings check alone passes on its database; detailed route stopped at 8 violations in its sixth pass, to give run 26 the cores
      - -27.1 (global route, func)
      - -190.3
      - +19.8 (global route)
@@ -263,3 +263,12 @@ the last column.
      - -
      - 463.104 x 289.440 um
      - ``top_route_5.rst``
+   * - crinoid_fdb 26, access copies per unit, the clk reset's drivers held at the synchronizer (commits d898268, da1c747)
+     - global route (0 gcells over); detailed route at 20 violations after 2 h 40 min when recorded, not finished in the record
+     - -7.7 (global route); +0.5 at placement
+     - -25.9
+     - +14.9 (global route)
+     - 0
+     - -
+     - 463.104 x 289.440 um, 40,798 instances at global route
+     - ``top_route_6.rst``

@@ -24,30 +24,37 @@ and so are slew and clocks: port-register skew is 23.4 ps and clock-pin slew
 43.0 ps at TT. Those two checks failed the run only on their stale pending
 rows, which are now removed.
 
-Two checks stay open:
+Two checks stay open on run 24:
 
-- slack: setup is -65.3 ps at SS on 59 endpoints. The access port's write
-  decode serves registers on both sides of the channel and is placed by the
-  tree, so the path crosses the channel out and back. It has five attempts
-  (runs 20 to 24), each with its cause, in `signoff/pending`.
+- slack: setup is -65.3 ps at SS on 59 endpoints. It has six attempts
+  (runs 20 to 24, and run 26 to global route), each with its cause, in
+  `signoff/pending`.
 - crossings: the chain stage ended chain 4 on the ack synchronizer's first
-  stage. Commit `3bb7484` corrects the stage. Sign-off's crossings check
-  passes on its chain-stage database and on the global-route database of
-  run 25, which reran the stages from the chains on, but no routed run has
-  been made with it.
+  stage. Commit `3bb7484` corrects the stage, and sign-off's crossings check
+  passes on the global-route database of run 25, which reran the stages
+  from the chains on. Its detailed route was stopped at 8 violations to give
+  run 26 the cores.
+
+Run 26 (`runs/top_route_6.rst`) carries the corrected chain stage and two
+fixes of run 24's paths. The register access's captured write flag, index
+and data now exist in four copies, one beside each unit that decodes them
+(RTL commit `d898268`, review row R24), and the placement holds the clk
+reset's driving inverter on its synchronizer (commit `da1c747`). Its
+placement meets setup (+0.5 ps against -43.0 ps in run 24), and its global
+route reads -7.7 ps at SS with no overflow. Its detailed route had reached
+20 violations when this was written, and it has no sign-off run yet.
 
 Flat timing of run 24, which rests on a typical-only SRAM model, misses
 setup by 65.3 ps and hold by 7.4 ps, and it misses the reset into the
-banks' `reset_n` registers by up to 42.3 ps (`runs/flat_timing.rst`). The record of the run is `runs/top_route_5.rst`.
-The RTL is frozen as of commit `ce51795`, with two changes since: the read
-stations (`fe0ffad`) and the command issue station (`5f97500`). The table
-gives each target against the latest figure, with the run and commit that
-made it.
+banks' `reset_n` registers by up to 42.3 ps (`runs/flat_timing.rst`). The
+record of run 24 is `runs/top_route_5.rst`. The RTL is frozen as of commit
+`ce51795`, with three changes since: the read stations (`fe0ffad`), the
+command issue station (`5f97500`) and the access copies (`d898268`). The
+table gives each target against the latest figure, with the run and commit
+that made it.
 
-Release 1.0 is not made. The top is not signed off, and the crossings miss
-on run 24 is new, with one attempt and a fix that has not yet been routed.
-A release may rest on the best routed top only where each open target has
-been missed three times. `make handoff` builds and reads
+Release 1.0 is not made. The top is not signed off, and no routed top has
+both the crossings fix and a sign-off run. `make handoff` builds and reads
 back every view of run 24 (see the integration notes).
 
 | Target | Specification | Measured | Run, commit |
@@ -56,7 +63,7 @@ back every view of run 24 (see the integration notes).
 | Latency, descriptor to result | at most 18 cycles | 14 (every descriptor) | signoff bench, fdb_tree 6 sign-off run, `55381a6` |
 | Bank setup and hold, routed | met | +78.4 ps, +4.1 ps, both modes, SS and FF | fdb_bank 6 sign-off run, PASS, `55381a6` |
 | Tree setup and hold, routed | met | +69.2 ps, +10.6 ps, both modes, SS and FF | fdb_tree 6 sign-off run, PASS, `55381a6` |
-| Top setup and hold, routed | met | setup -65.3 ps at SS (59 endpoints): not met; hold +1.2 ps at FF: met; run 23: -207.1 and -31.7 ps | crinoid_fdb 24 whole sign-off run, `40a195d` |
+| Top setup and hold, routed | met | setup -65.3 ps at SS (59 endpoints): not met; hold +1.2 ps at FF: met; run 23: -207.1 and -31.7 ps; run 26 at global route: -7.7 and +14.9 ps (not routed in the record) | crinoid_fdb 24 whole sign-off run, `40a195d`; crinoid_fdb 26, `da1c747` |
 | Slew, top | at most 320 ps | 308.6 ps at SS, 0 pins over; run 23: 631 ps on 83 pins | crinoid_fdb 24 sign-off run (electrical), `40a195d` |
 | Flat timing across the levels | met | setup -65.3 ps (func, SS, top's own logic), hold -7.4 ps (func, FF, behind u_bank0's `evt_`): not met; banks' `reset_n` -42.3 ps; shift met; tree met | `make flat-timing` on crinoid_fdb 24, `40a195d` |
 | Port-register skew, top | within 50 ps | 23.4 ps at SS, 26.2 at TT and FF, 0 of 305 over | crinoid_fdb 24 sign-off run (clocks), `40a195d` |
@@ -103,7 +110,9 @@ partitions, in `build/crinoid_fdb_budget`), and `signoff run --early` on
 every level. The function checks, the partitions and the top run as three
 lanes side by side, each step with its log in `build/ci/`. A dry run from a
 clean clone of commit `3bb7484` with an empty HOME took 16 minutes (12 steps
-passed, 0 failed). The top lane is the longest (16 minutes: its placement
+passed, 0 failed). A dry run of commit `da1c747` passed the same 12 steps in
+44 minutes, run at low priority beside a detailed route on twelve threads,
+so its time is not the uncontended one. The top lane is the longest (16 minutes: its placement
 runs the global placer twice, since the command engine's data side is placed
 by the tree and the rest placed again around it). Other targets:
 

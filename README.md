@@ -15,7 +15,8 @@ partition (`fdb_tree`, `u_tree`), 52 SRAMs in all.
 The design is **not signed off**. Both partitions are: their whole `signoff`
 runs give SIGNOFF PASS (fdb_bank 7 and fdb_tree 7 on commit `92e2d1d`,
 recorded in `runs/signoff.csv`), and so do their `--release` runs on commit
-`e107f50`. The top's latest whole sign-off run is on crinoid_fdb 24, built
+`e107f50` and again on commit `da1c747` (29 checks passed at each level),
+whose testbench includes the top's new access copies. The top's latest whole sign-off run is on crinoid_fdb 24, built
 by the flow of commit `40a195d`. That run adds a repeater island in the
 middle of the channel between u_bank1 and u_bank3. Its verdict is SIGNOFF
 FAIL, and it passes function, coverage, mutants, equivalence, DRC, LVS,

@@ -264,7 +264,7 @@ the last column.
      - 463.104 x 289.440 um
      - ``top_route_5.rst``
    * - crinoid_fdb 26, access copies per unit, the clk reset's drivers held at the synchronizer (commits d898268, da1c747)
-     - global route (0 gcells over); detailed route at 20 violations after 2 h 40 min when recorded, not finished in the record
+     - global route (0 gcells over); detailed route at 6 violations after 3 h 20 min when recorded, not finished in the record
      - -7.7 (global route); +0.5 at placement
      - -25.9
      - +14.9 (global route)

@@ -122,12 +122,14 @@ Detailed route
 ``make top-route`` on twelve threads, shared for its first 26 minutes with
 run 25's route, and later with a CI dry run and the partitions' release
 runs: 14,087 violations after the first pass, then 2,165, 1,442, 77,
-34, 21 and 20. After 2 hours 40 minutes it stood at 20 violations in its
-stubborn-tiles passes, clustered at x 119 to 138 um, y 143 to 145 um (metal
-spacing and shorts between the request crossbar's queue gate clones and
-their neighbours, 21 markers in the fifth pass's report) and a few by the
-egress strip. The record was written at that point. The route, its final
-stage and a sign-off run of this run are not in this record.
+34 and 21. It then held 20 violations for several stubborn-tiles passes
+and 6 for several guides-tiles passes, and stood at 6 after 3 hours 20
+minutes, when the record was written. The fifth pass's report placed most
+markers at x 119 to 138 um, y 143 to 145 um, at the mouth of the west bank
+channel: metal spacing and shorts between the request crossbar's queue gate
+clones and their neighbours (21 markers), and a few by the egress strip.
+The route was left running. Its result, the final stage and a sign-off run
+of this run are not in this record.
 
 Next steps
 ----------

@@ -42,8 +42,9 @@ and data now exist in four copies, one beside each unit that decodes them
 (RTL commit `d898268`, review row R24), and the placement holds the clk
 reset's driving inverter on its synchronizer (commit `da1c747`). Its
 placement meets setup (+0.5 ps against -43.0 ps in run 24), and its global
-route reads -7.7 ps at SS with no overflow. Its detailed route had reached
-20 violations when this was written, and it has no sign-off run yet.
+route reads -7.7 ps at SS with no overflow. Its detailed route stood at 6
+violations after 3 hours 20 minutes when this was written, and it has no
+sign-off run yet.
 
 Flat timing of run 24, which rests on a typical-only SRAM model, misses
 setup by 65.3 ps and hold by 7.4 ps, and it misses the reset into the

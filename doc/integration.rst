@@ -1025,8 +1025,9 @@ Open items
    * - Top setup
      - -65.3 ps at SS in ``func`` (59 endpoints): not met; hold met
        (+1.2 ps at FF). Run 26, with the access copies and the reset's
-       driver at its synchronizer, reads -7.7 ps at global route and has
-       not been signed off.
+       driver at its synchronizer, is routed clean and its final stage
+       reads setup -27.6 ps at SS and hold -8.7 ps at FF. It has not been
+       signed off.
      - crinoid_fdb 24 whole sign-off run; crinoid_fdb 26
    * - Top clock-domain crossings
      - Fails: scan chain 4 ends on the ``ack`` synchronizer's first stage,

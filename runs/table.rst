@@ -264,10 +264,10 @@ the last column.
      - 463.104 x 289.440 um
      - ``top_route_5.rst``
    * - crinoid_fdb 26, access copies per unit, the clk reset's drivers held at the synchronizer (commits d898268, da1c747)
-     - global route (0 gcells over); detailed route at 6 violations after 3 h 20 min when recorded, not finished in the record
-     - -7.7 (global route); +0.5 at placement
-     - -25.9
-     - +14.9 (global route)
+     - routed (0 violations, 0 antenna), GDS; final stage's extraction only, no sign-off run
+     - -27.6 (final stage); -7.7 at global route; +0.5 at placement
+     - -177.5
+     - -8.7 (final stage)
      - 0
      - -
      - 463.104 x 289.440 um, 40,798 instances at global route

@@ -123,19 +123,40 @@ Detailed route
 run 25's route, and later with a CI dry run and the partitions' release
 runs: 14,087 violations after the first pass, then 2,165, 1,442, 77,
 34 and 21. It then held 20 violations for several stubborn-tiles passes
-and 6 for several guides-tiles passes, and stood at 6 after 3 hours 20
-minutes, when the record was written. The fifth pass's report placed most
-markers at x 119 to 138 um, y 143 to 145 um, at the mouth of the west bank
-channel: metal spacing and shorts between the request crossbar's queue gate
-clones and their neighbours (21 markers), and a few by the egress strip.
-The route was left running. Its result, the final stage and a sign-off run
-of this run are not in this record.
+and 6 for several guides-tiles passes, and ended at 0 violations and 0
+antenna violations after 3 hours 22 minutes. Most of the late markers lay
+at x 119 to 138 um, y 143 to 145 um, at the mouth of the west bank channel:
+metal spacing and shorts between the request crossbar's queue gate clones
+and their neighbours (21 markers in the fifth pass's report).
+
+``make top-gds`` then built the final database and the GDS. The final
+stage's own extraction (which equalled sign-off's on run 24) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage, func
+     - Run 26
+     - Run 24
+   * - Setup at SS
+     - -27.6 ps, TNS -177.5 ps
+     - -65.3 ps
+   * - Hold at FF
+     - -8.7 ps, TNS -17.9 ps
+     - +1.2 ps
+
+Most setup misses are the output buffer's read into ``res_data`` (16 of
+the 18 listed), then a request crossbar queue read (-3.0 ps). The access
+and reset paths are gone. Hold now misses at FF by 8.7 ps. No sign-off run
+of run 26 was made in this record, so crossings, DRC, LVS, IR, clocks and
+the rest are unread on it, and its flat timing, scan shift and views were
+not run.
 
 Next steps
 ----------
 
-- Read the route's last markers, and run the final stage and a whole
-  sign-off run on run 26.
+- A whole sign-off run on run 26, with flat timing, scan shift and the
+  views, then the ECO stage for the last hold and setup misses.
 - The clock tree: launch and capture part near the root with about 500 ps
   each below the split, which costs 70 to 90 ps of derate on every path
   between the gated and the free registers. A tree whose gated and free

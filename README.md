@@ -42,8 +42,9 @@ and data now exist in four copies, one beside each unit that decodes them
 (RTL commit `d898268`, review row R24), and the placement holds the clk
 reset's driving inverter on its synchronizer (commit `da1c747`). Its
 placement meets setup (+0.5 ps against -43.0 ps in run 24), and its global
-route reads -7.7 ps at SS with no overflow. Its detailed route stood at 6
-violations after 3 hours 20 minutes when this was written, and it has no
+route reads -7.7 ps at SS with no overflow. It routed to 0 violations, and
+the final stage's extraction reads setup -27.6 ps at SS (run 24: -65.3 ps),
+mostly on the output buffer's read, and hold -8.7 ps at FF. It has no
 sign-off run yet.
 
 Flat timing of run 24, which rests on a typical-only SRAM model, misses
@@ -65,7 +66,7 @@ back every view of run 24 (see the integration notes).
 | Latency, descriptor to result | at most 18 cycles | 14 (every descriptor) | signoff bench, fdb_tree 6 sign-off run, `55381a6` |
 | Bank setup and hold, routed | met | +78.4 ps, +4.1 ps, both modes, SS and FF | fdb_bank 6 sign-off run, PASS, `55381a6` |
 | Tree setup and hold, routed | met | +69.2 ps, +10.6 ps, both modes, SS and FF | fdb_tree 6 sign-off run, PASS, `55381a6` |
-| Top setup and hold, routed | met | setup -65.3 ps at SS (59 endpoints): not met; hold +1.2 ps at FF: met; run 23: -207.1 and -31.7 ps; run 26 at global route: -7.7 and +14.9 ps (not routed in the record) | crinoid_fdb 24 whole sign-off run, `40a195d`; crinoid_fdb 26, `da1c747` |
+| Top setup and hold, routed | met | setup -65.3 ps at SS (59 endpoints): not met; hold +1.2 ps at FF: met; run 23: -207.1 and -31.7 ps; run 26, final stage's extraction: -27.6 and -8.7 ps (no sign-off run) | crinoid_fdb 24 whole sign-off run, `40a195d`; crinoid_fdb 26, `da1c747` |
 | Slew, top | at most 320 ps | 308.6 ps at SS, 0 pins over; run 23: 631 ps on 83 pins | crinoid_fdb 24 sign-off run (electrical), `40a195d` |
 | Flat timing across the levels | met | setup -65.3 ps (func, SS, top's own logic), hold -7.4 ps (func, FF, behind u_bank0's `evt_`): not met; banks' `reset_n` -42.3 ps; shift met; tree met | `make flat-timing` on crinoid_fdb 24, `40a195d` |
 | Port-register skew, top | within 50 ps | 23.4 ps at SS, 26.2 at TT and FF, 0 of 305 over | crinoid_fdb 24 sign-off run (clocks), `40a195d` |

@@ -10,7 +10,7 @@ ASAP7 for 1.0 GHz at the slow corner, as a top level (`crinoid_fdb`) with four
 copies of a bank partition (`fdb_bank`, `u_bank0` to `u_bank3`) and one tree
 partition (`fdb_tree`, `u_tree`), 52 SRAMs in all.
 
-![Top level routed on the partitions' views, signal wires shown (run crinoid_fdb 24)](doc/images/crinoid_fdb_final.png)
+![Top level routed on the partitions' views, signal wires shown (run crinoid_fdb 26, commit `da1c747`)](doc/images/crinoid_fdb_final.png)
 
 The design is **not signed off**. Both partitions are: their whole `signoff`
 runs give SIGNOFF PASS (fdb_bank 7 and fdb_tree 7 on commit `92e2d1d`,

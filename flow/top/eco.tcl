@@ -1,10 +1,8 @@
 # Top timing ECO on the routed database
 
-# A stage beside the flow: it reads the routed database and writes eco.odb,
-# which the final stage does not read. The repairs work on extracted wires,
-# only new and resized cells are legalized, and only their nets and those at
-# the route's last markers are routed again. On top run 22 its 484 hold
-# buffers left the router at thousands of violations after an hour.
+# The stage between the detailed route and the final stage. The repairs work
+# on extracted wires, only new and resized cells are legalized, and only
+# their nets and those at the route's last markers are routed again.
 
 source flow/top/settings.tcl
 
@@ -135,14 +133,20 @@ if {[catch repair_design message]} {
   puts "eco: electrical repair stopped: $message"
 }
 
+# Margins in ps over the stage's own extraction, since sign-off extracts and
+# times on its own: setup 10 and hold 5 unless given
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+puts "eco: margins setup $eco_setup_margin ps, hold $eco_hold_margin ps"
+
 # Repair setup without new buffers. The resizer builds a new buffer's tree
 # from the routed database's guides, and on gcd it stopped there (RSZ-0074).
-if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering} message]} {
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering} message]} {
   puts "eco: setup repair stopped: $message"
 }
 
 # Repair hold, then apply any hand edits
-repair_hold eco
+repair_hold eco $eco_hold_margin
 if {[info exists ::env(ECO_EDIT)]} {
   puts "eco: edits from $::env(ECO_EDIT)"
   source $::env(ECO_EDIT)
@@ -255,6 +259,20 @@ proc route_changes {} {
     -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 }
 
+# Take the non-default rules off the untouched nets while the router runs.
+# Read back from the database, their wires lose the taper at the pins, and
+# the router marks every such pin for spacing (4 on gcd, about 1,100 on M1
+# and M2 on the top), then adds the same markers again on each first pass.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $touched [$net getName]]} {
+    lappend ruled [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: non-default rules set aside on [llength $ruled] untouched nets"
+
 # Route the dropped nets. A pin that the router finds no access to (DRT-1231)
 # can sit on an untouched net: drop that net's wire as well and route again.
 set route_start [clock seconds]
@@ -282,6 +300,11 @@ if {$violations > 0} {
   error "eco: $violations routing violations remain"
 }
 check_antennas -report_file $top_build/reports/eco_antennas.rpt
+
+# Give the untouched nets their rules back
+foreach entry $ruled {
+  [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
+}
 
 # Compare the wires of the untouched nets with their own before the ECO
 set kept 0

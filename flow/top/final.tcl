@@ -3,7 +3,7 @@
 source flow/top/settings.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
-read_db $top_build/route.odb
+read_db $top_build/eco.odb
 
 # Rename each net that has a cell's name, since the netlist would then declare
 # a wire and a cell under one name, which yosys refuses. The channel buffers

@@ -49,10 +49,11 @@ proc report_top_timing {stage} {
   report_checks -path_delay min -scenes fast -group_path_count 20 -format end -digits 1 > $top_build/reports/$stage.rpt
 }
 
-# Repair hold with a margin, so that the routed block gets hold buffers
+# Repair hold with the stage's margin (ECO_HOLD_MARGIN), so that the routed
+# block gets hold buffers
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc repair_hold {stage} {
+proc repair_hold {stage {margin 0}} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_cells
 }

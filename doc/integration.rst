@@ -10,15 +10,18 @@ are reached through it and need nothing from you. What the block does, and
 every port and register, are given in the Crinoid-FDB specification and the
 Crinoid-FDB interface document.
 
-Both partitions were rebuilt for the one rebudget of their port budgets and
-pass their sign-off runs. The top is being rerun on them as run
-crinoid_fdb 21, with a new clock plan, scan chains ordered by clock branch
-with lock-up latches, register stations on the access port and a new supply
-mesh. That run reached global route without overflow. Its detailed route
-was stopped at 11 spacing markers, so it has no final database or sign-off
-run, and the top's sign-off figures are not given here. No figure of the earlier top run is given here,
-because none of them holds for the current design. Every table names the run
-its figures come from.
+Both partitions were rebuilt once for the rebudget of their port budgets.
+As fdb_bank 7 and fdb_tree 7 they pass their whole sign-off runs on commit
+``55a3a90`` (SIGNOFF PASS, 29 checks each). The top run crinoid_fdb 26 is
+built on their views, with the RTL of commit ``d898268`` and the flow of
+commit ``da1c747``, and routed to 0 violations. Release 1.0 is crinoid_fdb
+27, which is run 26 after the ECO stage. That stage placed 22 cells in free
+sites and rerouted 48 nets, so the layout tables measured on run 26 hold
+for run 27. The whole sign-off run of run 27 gives SIGNOFF OPEN (28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record): setup
+misses by 4.3 ps at SS on one endpoint, and every other check passes. The
+block is therefore not signed off. Top sign-off and Open items give the
+details.
+Every table names the run its figures come from.
 
 .. list-table:: Runs the figures come from
    :header-rows: 1
@@ -26,20 +29,27 @@ its figures come from.
    * - Run
      - What it is
      - Record
-   * - fdb_bank 6
-     - Bank rebuilt from synthesis with the rebudgeted hold, routed to GDS
-       with its views, and its whole sign-off run (SIGNOFF PASS, 28 checks)
-     - fdb_bank rerun for the rebudget, and the sign-off figures in
+   * - fdb_bank 7
+     - The bank of run 6 (rebuilt from synthesis with the rebudgeted hold,
+       routed to GDS with its views), signed off again on the top RTL of
+       commit ``92e2d1d`` and the feed points of top run 22 (SIGNOFF PASS,
+       29 checks on commit ``55a3a90``, with the figures of run 6)
+     - fdb_bank rerun for the rebudget, ``runs/table.rst``, and the
+       sign-off figures in ``runs/signoff.csv``
+   * - fdb_tree 7
+     - The tree of run 6, signed off again the same way (SIGNOFF PASS,
+       29 checks on commit ``55a3a90``, with the figures of run 6)
+     - fdb_tree rerun for the rebudget, ``runs/table.rst`` and
        ``runs/signoff.csv``
-   * - fdb_tree 6
-     - Tree rebuilt the same way, with its views and whole sign-off run
-       (SIGNOFF PASS, 28 checks)
-     - fdb_tree rerun for the rebudget, and ``runs/signoff.csv``
-   * - crinoid_fdb 21
-     - Top on the views of fdb_bank 6 and fdb_tree 6, from floorplan to
-       global route; detailed route stopped at 11 markers
-     - The stage logs of the run and its record (top rerun on the
-       rebudgeted partitions)
+   * - crinoid_fdb 26
+     - Top on the views of fdb_bank 7 and fdb_tree 7, routed to 0
+       violations, with its final database, GDS and whole sign-off run
+       (SIGNOFF FAIL)
+     - ``runs/top_route_6.rst``
+   * - crinoid_fdb 27
+     - Run 26 through the ECO stage, with its final database, GDS and whole
+       sign-off run (SIGNOFF OPEN: 28 checks pass, slack open); the release
+     - ``runs/top_route_6.rst``
 
 Outline and placement
 ---------------------
@@ -50,7 +60,7 @@ columns. The tree is east of them above the PLL keep-out, and an egress strip
 runs along the east edge. The Floorplan section of the specification derives
 the sizes.
 
-.. list-table:: Outline (crinoid_fdb 21, floorplan stage)
+.. list-table:: Outline (crinoid_fdb 26, final database)
    :header-rows: 1
 
    * - Item
@@ -61,23 +71,24 @@ the sizes.
      - 462.564 x 288.900 um, from (0.270, 0.270)
    * - Rows
      - 1,070 rows of 0.27 um, each 8,566 sites of 0.054 um, cut around the
-       partitions and the keep-out
+       partitions and the keep-out into 2,299 pieces
    * - Edge margin west of the banks
      - 2.052 um
    * - Spine between the bank columns
-     - 30.83 um
+     - 30.89 um
    * - Channel between the bank rows
      - 10.87 um
    * - Channel west of the tree
      - 10.80 um
    * - Egress strip along the east edge
-     - 14.58 um, with cells only beside the result pins
+     - 14.53 um, with cells only beside the result pins (y 247.05 to
+       287.55)
    * - Signal routing
      - M1 to M7, and only M7 over the partitions
    * - Supply mesh and supply pins
      - M8 and M9
 
-.. list-table:: Partitions (crinoid_fdb 21 placement, sizes from fdb_bank 6 and fdb_tree 6)
+.. list-table:: Partitions (crinoid_fdb 26 final database, sizes from fdb_bank 7 and fdb_tree 7)
    :header-rows: 1
 
    * - Instance
@@ -95,7 +106,7 @@ the sizes.
    * - ``u_bank1``
      - ``fdb_bank``
      - MY
-     - (168.264, 150.144)
+     - (168.318, 150.144)
      - 135.378 x 137.160
      - 10 x ``fakeram_256x64``
    * - ``u_bank2``
@@ -107,13 +118,13 @@ the sizes.
    * - ``u_bank3``
      - ``fdb_bank``
      - MY
-     - (168.264, 2.112)
+     - (168.318, 2.112)
      - 135.378 x 137.160
      - 10 x ``fakeram_256x64``
    * - ``u_tree``
      - ``fdb_tree``
      - R0
-     - (314.442, 42.048)
+     - (314.496, 42.048)
      - 134.082 x 227.340
      - 8 x ``fakeram_256x128``, 4 x ``fakeram_256x64``
 
@@ -189,7 +200,7 @@ region of its edge, and the pin placer packs it at one track pitch at one end
 of that region. A pin can therefore move within its region from one top run
 to the next, so plan against the regions.
 
-.. list-table:: Pin regions (crinoid_fdb 21, pin stage)
+.. list-table:: Pin regions (crinoid_fdb 26, pin stage)
    :header-rows: 1
 
    * - Ports
@@ -208,7 +219,7 @@ to the next, so plan against the regions.
        the tree
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - North
-     - x 137.43 to 168.26
+     - x 137.43 to 168.32
      - Over the spine, above the AHB slave
    * - ``clk``
      - South
@@ -219,7 +230,7 @@ to the next, so plan against the regions.
      - x 211.55 to 251.55
      - The middle of the south edge, since these reach every part of the die
 
-.. list-table:: Pins by edge and layer (crinoid_fdb 21, pin stage)
+.. list-table:: Pins by edge and layer (crinoid_fdb 26, final database)
    :header-rows: 1
 
    * - Edge
@@ -246,9 +257,9 @@ to the next, so plan against the regions.
    * - North
      - M5
      - 95
-     - the 93 ``ahb_*`` pins, ``hresetn`` (x 164.556), and ``hclk`` on its
+     - the 93 ``ahb_*`` pins, ``hresetn`` (x 164.508), and ``hclk`` on its
        own at x 143.772 with three tracks clear on each side
-     - x 163.344 to 168.360, clear of the M5 supply pair at x 167.910 to
+     - x 163.308 to 167.772, clear of the M5 supply pair at x 167.910 to
        168.222
      - 0.048
      - 0.024 x 0.084
@@ -291,34 +302,35 @@ and routing obstructions block M1 to M7 in it. The tree sits 2.048 um above
 it, and ``clk`` enters about 10 um to its west.
 
 Power on M8 and M9 may cross the keep-out, and the mesh does. The shapes
-below were read from the database of crinoid_fdb 21 after its repair stage,
-which holds no cell in the keep-out. If the PLL needs M8 and M9 free as well,
-the top's mesh and bump sites must change and its IR run must be repeated.
+below were read from the final database of crinoid_fdb 26, which holds no
+cell and no signal wire on M1 to M7 in the keep-out. If the PLL needs M8
+and M9 free as well, the top's mesh and bump sites must change and its IR
+run must be repeated.
 
-.. list-table:: Shapes over the keep-out (crinoid_fdb 21, power grid as built)
+.. list-table:: Shapes over the keep-out (crinoid_fdb 26, final database)
    :header-rows: 1
 
    * - Layer
      - Shapes
    * - M9
-     - The ``VSS`` strap at x 425.870 to 427.670 and the ``VDD`` strap at
-       x 429.670 to 431.470, both the full height of the core
+     - The ``VSS`` strap at x 425.970 to 427.770 and the ``VDD`` strap at
+       x 429.770 to 431.570, both the full height of the core
    * - M8
      - ``VSS`` straps 1.8 um wide with lower edges at y 12.27, 18.27, 24.27,
        30.27 and 36.27, ending at the east side of that ``VSS`` M9 strap
-       (x 427.670). ``VDD`` straps with lower edges at y 15.27, 21.27, 27.27
-       and 33.27, ending at x 431.470. The ``VDD`` strap at y 39.27 to 41.07
-       runs on to x 462.846 along the keep-out's north edge.
+       (x 427.770). ``VDD`` straps with lower edges at y 15.27, 21.27, 27.27
+       and 33.27, ending at x 431.570. The ``VDD`` strap at y 39.27 to 41.07
+       runs on to x 462.842 along the keep-out's north edge.
    * - V8
      - One via array where each of these M8 straps meets the M9 strap of its
        rail, ten in all
    * - Bump sites
-     - The ``VDD`` bump centred at (430.57, 20) lies wholly over the
-       keep-out. The ``VSS`` bump centred at (426.77, 40) lies half over it.
+     - The ``VDD`` bump centred at (430.77, 20) lies wholly over the
+       keep-out. The ``VSS`` bump centred at (426.97, 40) lies half over it.
    * - Cells
      - None
    * - Wires on M1 to M7 after routing
-     - Not checked on run 21, whose detailed route was stopped. The floorplan check held the earlier routed top to none.
+     - None
 
 Clocks
 ------
@@ -367,7 +379,7 @@ them.
      - 10 ns
      - 30 ps and 8 ps
    * - ``hclk``
-     - North edge, M5, x 165.756
+     - North edge, M5, x 143.772
      - 2.5 ns (400 MHz)
      - 10 ns
      - 30 ps and 8 ps
@@ -380,32 +392,32 @@ The port budgets count from the mean clock arrival at the top's registers,
 so the figure that matters at the chip level is that mean at each corner. The
 spread of the port registers about it is limited to 5% of the period.
 
-.. list-table:: Clock tree stage (crinoid_fdb 21, placement estimates on M5 clock wires)
+.. list-table:: Clock tree stage (crinoid_fdb 26, placement estimates)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - Mean ``clk`` arrival at the top's registers
-     - 700.3 ps
-     - 444.3 ps
+     - 665.2 ps
+     - 421.9 ps
    * - Banks' registers against that mean
-     - -2 to -5 ps
-     - -7 to -9 ps
+     - -5 to -8 ps
+     - -8 to -10 ps
    * - Tree partition's registers against that mean
-     - -1 ps
-     - -5 ps
-   * - The 304 port registers against that mean
-     - -7.9 to +28.3 ps
+     - +10 ps
+     - +3 ps
+   * - The 305 port registers against that mean
+     - -12.5 to +10.1 ps
      - 
    * - Clock-gate copies
-     - 93
+     - 80
      - 
    * - Delay stages on the top's tree and the tree partition's branch
-     - 2, and 10 plus 1
+     - 1, and 8 plus 1
      - 
 
-.. list-table:: Clocks at global route (crinoid_fdb 21, estimates; no sign-off run of this layout yet)
+.. list-table:: Clocks at global route (crinoid_fdb 26, estimates)
    :header-rows: 1
 
    * - Figure
@@ -414,18 +426,18 @@ spread of the port registers about it is limited to 5% of the period.
      - FF
    * - Mean ``clk`` arrival at the top's registers
      - 
-     - 732.7 ps
-     - 468.1 ps
+     - 689.5 ps
+     - 439.1 ps
    * - Partitions' registers against the top's mean
      - 
-     - -25 to -17 ps
-     - -22 to -17 ps
+     - -19 to -9 ps
+     - -18 to -10 ps
    * - ``clk`` port-register skew (clock tree stage)
      - 50 ps
-     - -7.9 to +28.3 ps
+     - -12.5 to +10.1 ps
      - not measured
 
-.. list-table:: Clocks at sign-off (crinoid_fdb 24 whole sign-off run, routed and extracted; not signed off)
+.. list-table:: Clocks at sign-off (crinoid_fdb 26 whole sign-off run, routed and extracted; not signed off)
    :header-rows: 1
 
    * - Figure
@@ -435,31 +447,31 @@ spread of the port registers about it is limited to 5% of the period.
      - FF
    * - Mean ``clk`` arrival at the top's registers
      - 
-     - 637.4 ps
-     - 490.9 ps
-     - 409.3 ps
+     - 644.8 ps
+     - 495.7 ps
+     - 412.8 ps
    * - Mean ``hclk`` arrival at the top's registers
      - 
-     - 134.5 ps
-     - 98.9 ps
-     - 78.8 ps
+     - 136.9 ps
+     - 100.3 ps
+     - 79.7 ps
    * - ``clk`` port-register skew, 305 registers
      - 50 ps
-     - 23.4 ps
-     - 26.2 ps
-     - 26.2 ps
-   * - ``hclk`` port-register skew, 86 registers
+     - 26.7 ps
+     - 33.3 ps
+     - 37.9 ps
+   * - ``hclk`` port-register skew, 85 registers
      - 125 ps
-     - 16.3 ps
-     - 10.1 ps
-     - 6.6 ps
-   * - Clock-pin slew, 8,137 pins
+     - 17.5 ps
+     - 10.7 ps
+     - 7.2 ps
+   * - Clock-pin slew, 8,166 pins
      - 60 ps at TT
      - 
-     - 43.0 ps
+     - 52.7 ps
      - 
 
-.. list-table:: Partition clock insertion, ``clk`` pin to the mean at the registers (views of fdb_bank 6 and fdb_tree 6)
+.. list-table:: Partition clock insertion, ``clk`` pin to the mean at the registers (views of fdb_bank 7 and fdb_tree 7, the layouts of run 6)
    :header-rows: 1
 
    * - Partition
@@ -516,14 +528,14 @@ Power
 
 The block is fed from bumps on its M9 straps. M9 runs north to south in
 ``VSS`` and ``VDD`` pairs at 40 um, placed so that every partition's centre
-line is within 7.28 um of a pair. M8 runs east to west with a strap of each
+line is within 7.24 um of a pair. M8 runs east to west with a strap of each
 rail every 6 um. M7 runs in ``VSS`` and ``VDD`` pairs at 10 um, with one pair
-0.52 um off the tree's centre line, and lands on the partitions' M6 supply
+0.46 um off the tree's centre line, and lands on the partitions' M6 supply
 pins. A partition's only supply path is therefore through the top's mesh.
 The Layers and power section of the specification gives the reasons for
 these widths and pitches.
 
-.. list-table:: Supply mesh (crinoid_fdb 21, power grid stage)
+.. list-table:: Supply mesh (crinoid_fdb 26, final database)
    :header-rows: 1
 
    * - Layer
@@ -535,7 +547,7 @@ these widths and pitches.
      - Vertical
      - 1.8, 2.0 apart in a pair
      - 40
-     - ``VSS`` at x 25.87 to 27.67 and ``VDD`` at x 29.67 to 31.47, plus
+     - ``VSS`` at x 25.97 to 27.77 and ``VDD`` at x 29.77 to 31.57, plus
        multiples of 40 (11 straps each)
    * - M8
      - Horizontal
@@ -546,7 +558,7 @@ these widths and pitches.
      - Vertical
      - 0.544, 0.6 apart in a pair
      - 10
-     - ``VSS`` from x 1.158 and ``VDD`` from x 2.302, plus multiples of 10,
+     - ``VSS`` from x 1.154 and ``VDD`` from x 2.298, plus multiples of 10,
        with V6 cuts at 0.078 um pitch on the partitions' M6 pins
    * - M5, M6
      - Standard-cell grid
@@ -565,33 +577,37 @@ is a 16 um pad, so the top's IR run feeds it at five points 4 um apart along
 its strap. ``make top-sources`` writes these points into the top's sign-off
 sources.
 
-.. list-table:: Bump sites (top sign-off sources, written from the crinoid_fdb 21 grid)
+.. list-table:: Bump sites (top sign-off sources, written from the crinoid_fdb 22 grid and read by the crinoid_fdb 26 sign-off run)
    :header-rows: 1
 
    * - Rail
-     - Strap centres, x (um)
+     - Feed points, x (um)
      - Bump centres on each strap, y (um)
      - Bumps
      - IR feed points
    * - ``VDD``
-     - 30.57 to 430.57, every 40
+     - 30.77 to 430.77, every 40
      - 20 to 260, every 40
      - 77
      - 385
    * - ``VSS``
-     - 26.77 to 426.77, every 40
+     - 26.97 to 426.97, every 40
      - 40 to 280, every 40
      - 77
      - 385
+
+The M9 straps of run 26 lie 0.1 um west of those the sources were written
+from, so every feed point is 0.1 um east of its strap's centre line. It
+still lands on the strap, and the sign-off IR run used the points as they
+are.
 
 The static IR drop limit of 3% per rail is shared between the levels, with
 1% inside a partition and 2% in the top. A partition's IR run is fed only at
 the top's M6 to M7 vias of the copy that has the fewest of them, and the
 top's run is fed at the bump points, so the two shares add. The top's run
-draws each partition's current at the middle of its supply pins. A model of
-this grid in OpenROAD's analysis, on the routed partitions' views, gave
-1.63% on ``VDD`` and 1.91% on ``VSS``. That is an estimate until the top's
-sign-off run.
+draws each partition's current at the middle of its supply pins. The
+sign-off run of crinoid_fdb 26 reads 1.62% on ``VDD`` and 1.91% on ``VSS``,
+both worst inside ``u_bank3``.
 
 .. list-table:: IR drop by level, static
    :header-rows: 1
@@ -607,19 +623,22 @@ sign-off run.
      - 325 via points per rail
      - 0.42% (2.94 mV)
      - 0.39% (2.76 mV)
-     - fdb_bank 6
+     - fdb_bank 7, commit ``55a3a90``
    * - ``fdb_tree``
      - 1%
      - 546 via points per rail
-     - 0.63% (4.39 mV)
+     - 0.62% (4.37 mV)
      - 0.56% (3.90 mV)
-     - fdb_tree 6
+     - fdb_tree 7, commit ``55a3a90``
    * - ``crinoid_fdb``
      - 2%
      - 77 bump points per rail, each fed at five points
-     - 1.63% (model of the grid, estimate)
-     - 1.91% (model of the grid, estimate)
-     - crinoid_fdb 21 grid, not signed off
+     - 1.62% (11.3 mV)
+     - 1.91% (13.4 mV)
+     - crinoid_fdb 26 sign-off run
+
+The partitions' figures come from their whole runs 7, fed at the via
+points of top run 22.
 
 .. list-table:: Power at TT on the workload run
    :header-rows: 1
@@ -629,13 +648,16 @@ sign-off run.
      - Run
    * - Each ``fdb_bank``
      - 44.8
-     - fdb_bank 6
+     - fdb_bank 7
    * - ``fdb_tree``
      - 57.9
-     - fdb_tree 6
+     - fdb_tree 7
    * - Top's own cells
-     - 22.1 (run 20; not measured on run 21)
-     - crinoid_fdb 20
+     - 19.9
+     - crinoid_fdb 26 sign-off run
+   * - Whole block
+     - 257.0
+     - crinoid_fdb 26 sign-off run
 
 The SRAM power in these figures is only what the SRAM models state, so the
 power and IR figures are estimates.
@@ -701,7 +723,7 @@ were rebuilt and signed off on the new budgets. The Budget record section of
 the specification gives each group's flat slack and its budget before and
 after.
 
-.. list-table:: Partition port budgets after the rebudget (partition constraints, fdb_bank 6 and fdb_tree 6)
+.. list-table:: Partition port budgets after the rebudget (partition constraints, fdb_bank 7 and fdb_tree 7)
    :header-rows: 1
 
    * - Partition
@@ -751,9 +773,13 @@ Partition sign-off
 ------------------
 
 Each partition was signed off alone, with its IR run fed at the via points
-of the top's current grid.
+of the grid of top run 22. The whole sign-off runs of fdb_bank 7 and
+fdb_tree 7 on commit ``55a3a90`` repeat the figures of runs 6 on the same
+layouts (setup, hold, clocks, power and cell counts), so the table keeps
+those, with the verdicts of the later runs. IR moved with the feed points
+and is given above.
 
-.. list-table:: Partition sign-off figures (fdb_bank 6 and fdb_tree 6)
+.. list-table:: Partition sign-off figures (fdb_bank 7 and fdb_tree 7 whole runs on commit 55a3a90, figures as first measured on run 6)
    :header-rows: 1
 
    * - Figure
@@ -762,8 +788,8 @@ of the top's current grid.
      - ``fdb_tree``
    * - Verdict
      - 
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
    * - Setup at SS, ``func``
      - 0
      - +78.4 ps
@@ -800,30 +826,81 @@ of the top's current grid.
        on 65 of 322 windows
 
 The bank's hold at FF is +4.1 ps, which does not cover the 4 to 6 ps that a
-partition's hold reads worse in flat timing than alone. Flat timing of the
-new assembly has not been run, so that margin is unchecked.
+partition's hold reads worse in flat timing than alone. Flat timing of
+crinoid_fdb 24 read +4.1 ps there as well, and so does flat timing of
+crinoid_fdb 27, so the flat assembly costs the bank nothing there, but the
+margin stays thin.
 
 Top sign-off
 ------------
 
-The top's latest whole sign-off run is on crinoid_fdb 24, built with a
-repeater island in the middle of the channel between ``u_bank1`` and
-``u_bank3``. Its verdict is SIGNOFF FAIL: 25 checks pass, slack is open,
-and crossings fails. It passes DRC, LVS, routing, power (256.9 mW at TT on
-the workload) and IR (VDD 1.63%, VSS 1.91%). Hold is met at every corner
-(+1.2 ps at FF), the slew limit is met (worst 308.6 ps at SS), and clocks
-are met: port-register skew is 23.4 ps at SS and clock-pin slew 43.0 ps at
-TT.
+The top's whole sign-off run is on the final database and GDS of
+crinoid_fdb 27, which is run 26 after the ECO stage. Its verdict is
+SIGNOFF OPEN (28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record), so the design is not signed off. Slack is the only open
+check, on one setup endpoint.
 
-- Setup is -65.3 ps at SS on 59 endpoints, on the access port's write
-  decode into the aging and command registers.
-- Crossings fails because scan chain 4 ends on the ``ack`` synchronizer's
-  first stage, so that its output also feeds ``scan_out[4]``. The chain
-  stage is corrected in the flow, and sign-off's crossings check passes on
-  its database, but no routed run has been made with it.
+.. list-table:: Top sign-off checks (crinoid_fdb 27 whole sign-off run)
+   :header-rows: 1
 
-The scan shift simulation passes every chain of run 24's final netlists.
-The run record of top run 24 gives the causes.
+   * - Check
+     - Status
+     - Limit
+     - Result
+   * - slack, setup
+     - open
+     - 0
+     - -4.3 ps at SS in ``func``, 1 of 16,742 endpoints (``res_ready``
+       into ``u_egress.cnt_res_out``)
+   * - slack, hold
+     - pass
+     - 0
+     - +5.1 ps at FF, both modes
+   * - electrical
+     - pass
+     - 320 ps slew
+     - 309.9 ps at SS, 0 pins over; run 26: 320.5 ps on 2 pins
+   * - levels
+     - pass
+     -
+     - fdb_bank 7 and fdb_tree 7 pass their whole runs on commit
+       ``55a3a90``
+   * - crossings
+     - pass
+     -
+     - 7 of 7
+   * - clocks
+     - pass
+     - 50 ps skew, 60 ps slew
+     - Port-register skew 26.7 ps at SS (37.8 ps at FF), clock-pin slew 53.2 ps at TT
+   * - ir
+     - pass
+     - 2%
+     - VDD 1.62%, VSS 1.91%
+   * - power
+     - pass
+     -
+     - 257.0 mW at TT on the workload
+   * - drc, lvs, routing
+     - pass
+     -
+     - DRC deck run on 273 of 1,363 windows; 0 opens, 0 shorts, 0 router
+       violations
+
+The one setup miss is the input ``res_ready`` into the egress's output
+counter. Its input budget is referred to a port register's clock at
+688.6 ps at SS, while the counter is clocked at 577.4 ps, so the path
+carries the clock tree's spread between its branches. That spread, about
+500 ps of tree on each side below the split where launch and capture part,
+also costs 70 to 90 ps of derate on paths between gated and free registers.
+
+Run 26, the same layout before the ECO stage, read setup -27.6 ps at SS (19
+endpoints, mostly the output buffer's read into ``res_data``), hold
+-8.7 ps at FF, and two pins 0.5 ps and less over the slew limit. The ECO
+stage resized ten cells, cloned one, and added 19 hold buffers and two slew
+buffers. The run record ``runs/top_route_6.rst`` gives the details.
+
+The scan shift simulation passes every chain of run 27's final netlists,
+and the floorplan check passes on its final database.
 
 Scan
 ----
@@ -844,7 +921,7 @@ half a shift period whatever the skew between the branches. The links to
 the ``scan_out`` pins carry no latch, so the tester sees each bit in the
 cycle it expects.
 
-.. list-table:: Scan chains (scan stage of the layouts signed off as fdb_bank 6 and fdb_tree 6, crinoid_fdb 21 chains stage)
+.. list-table:: Scan chains (scan stage of the layouts of fdb_bank 7 and fdb_tree 7, crinoid_fdb 26 chains stage and final netlist)
    :header-rows: 1
 
    * - Chain
@@ -858,45 +935,45 @@ cycle it expects.
      - ``clk``
      - 853
      - 329
-     - 1,931
-     - 5,672
-     - 55
+     - 1,947
+     - 5,688
+     - 53
    * - 1
      - ``clk``
      - 854
      - 330
-     - 1,931
-     - 5,677
-     - 80
+     - 1,947
+     - 5,693
+     - 58
    * - 2
      - ``clk``
      - 853
      - 330
-     - 1,931
-     - 5,673
-     - 89
+     - 1,947
+     - 5,689
+     - 86
    * - 3
      - ``clk``
      - 854
      - 330
-     - 1,928
-     - 5,674
-     - 71
+     - 1,945
+     - 5,691
+     - 80
    * - 4
      - ``hclk``
      - 
      - 
      - 99
      - 99
-     - 1
+     - 0
 
-All 22,795 scan flops are on the chains, and the longest chain takes 5,677
-shift cycles. All 296 lock-up latches are between top-level flops. On
+All 22,860 scan flops are on the chains, and the longest chain takes 5,693
+shift cycles. All 277 lock-up latches are between top-level flops. On
 placement estimates at FF the chains stage took the worst hold on the scan
-inputs from -62.3 ps to +9.7 ps in ``shift`` and from -82.2 ps to +4.0 ps
-in ``func``. Whether each chain shifts end to end on the routed netlist, and
-with which polarity, will be checked on the routed netlist of crinoid_fdb 21
-(see Top sign-off).
+inputs from -39.0 ps to +9.8 ps in ``shift`` and from -62.3 ps to +6.5 ps
+in ``func``. The scan shift simulation of run 26's final netlists shifts
+every chain end to end. Each partition chain delivers its data true, and
+each of the top's five chains delivers it inverted at its ``scan_out`` pin.
 
 ``scan_en`` drives the scan enable of every scan flop and the test enable of
 every clock gate. ``test_mode`` bypasses the reset synchronizers at the top
@@ -934,13 +1011,13 @@ Views
 ``make handoff`` collects every level's views into ``build/handoff``, each
 named after its level and corner (for example ``fdb_bank.lef`` and
 ``fdb_bank_slow.lib``), checks each view with the tool that reads it, and
-writes a ``README.txt`` with the results. On crinoid_fdb 24 it wrote 35
-files (707 MB) in 629 s, and every view passed its read-back check: the bank
-with 192 pins and 24,693 nets, the tree with 430 pins and 15,254 nets, the
-top with 369 pins and 35,591 nets, its two constraint files and the flat
-port table of the same sign-off files. The top's views come from a database
-that is not signed off
-(Top sign-off above).
+writes a ``README.txt`` with the results. On crinoid_fdb 27 it wrote 35
+files (710 MB) in 1,169 s, beside the top's sign-off run, and every view
+passed its read-back check: the bank with 192 pins and 24,693 nets, the
+tree with 430 pins and 15,254 nets, the top with 369 pins and 35,887 nets,
+its two constraint files and the flat port table of the same sign-off
+files. The top's views come from a database that is not signed off (Top
+sign-off above).
 
 .. list-table:: Views in ``build/handoff`` (level L is ``fdb_bank``, ``fdb_tree`` or ``crinoid_fdb``)
    :header-rows: 1
@@ -1022,36 +1099,35 @@ Open items
    * - Item
      - Status
      - Run
-   * - Top setup
-     - -65.3 ps at SS in ``func`` (59 endpoints): not met; hold met
-       (+1.2 ps at FF). Run 26, with the access copies and the reset's
-       driver at its synchronizer, is routed clean and its final stage
-       reads setup -27.6 ps at SS and hold -8.7 ps at FF. It has not been
-       signed off.
-     - crinoid_fdb 24 whole sign-off run; crinoid_fdb 26
+   * - Top setup and hold
+     - Setup not met, -4.3 ps at SS in ``func`` on one endpoint
+       (``res_ready`` into ``u_egress.cnt_res_out``); hold met. Seven
+       attempts have missed (runs 20 to 24, 26 and 27). The cause common
+       to what is left is the clock tree's spread between its gated and
+       free branches.
+     - crinoid_fdb 27 whole sign-off run
    * - Top clock-domain crossings
-     - Fails: scan chain 4 ends on the ``ack`` synchronizer's first stage,
-       which then feeds ``scan_out[4]``; the chain stage is corrected and
-       passes the crossings check at global route (run 25), but no routed
-       run with it has been signed off
-     - crinoid_fdb 24 whole sign-off run
+     - Closed. Passes (7 of 7) with the corrected chain stage.
+     - crinoid_fdb 26 and 27 whole sign-off runs
    * - Flat timing of the routed assembly, per port
-     - Fails: setup -65.3 ps in the top's own logic, and -42.3 ps on the
-       reset into the banks' ``reset_n`` registers; hold -7.4 ps at FF
-       behind ``u_bank0``'s ``evt_`` outputs; ``fres_`` meets
-       (+12.2 ps). Each port's slack is in the flat timing's port table.
-     - crinoid_fdb 24
+     - Fails on setup only: -12.8 ps at SS in ``func`` (5 endpoints, TNS
+       -22.2 ps), the top's input ``res_ready`` into
+       ``u_egress.cnt_res_out``, as at the top's sign-off. Hold is met
+       (+4.1 ps at FF), every partition port group meets (``evt_``
+       +5.9 ps, the banks' ``rst_n`` +92.7 ps, ``fres_`` +20.4 ps), and
+       ``shift`` meets. Each port's slack is in the flat timing's port
+       table. The figures rest on a typical-only SRAM model.
+     - crinoid_fdb 27
    * - Timing ECO on the routed top
-     - Its repairs could not be routed on run 22 (a pin without access,
-       then 9,742 violations); not run on run 24, which needed no hold
-       repair
-     - crinoid_fdb 22
+     - Closed. The stage runs in the flow and routed its 22 cells to 0
+       violations, with 35,807 of 35,809 untouched nets keeping their wires
+     - crinoid_fdb 27
    * - Bank hold margin in flat timing
      - +4.1 ps alone and +4.1 ps flat
-     - fdb_bank 6, flat timing of crinoid_fdb 24
+     - fdb_bank 7, flat timing of crinoid_fdb 27
    * - M8 and M9 power over the PLL keep-out
      - Present. To be cleared only if the PLL needs those layers.
-     - crinoid_fdb 22
+     - crinoid_fdb 26
    * - SRAM timing and power
      - Typical model only, derated by 10%, so every SRAM figure is an
        estimate

@@ -264,11 +264,20 @@ the last column.
      - 463.104 x 289.440 um
      - ``top_route_5.rst``
    * - crinoid_fdb 26, access copies per unit, the clk reset's drivers held at the synchronizer (commits d898268, da1c747)
-     - routed (0 violations, 0 antenna), GDS; final stage's extraction only, no sign-off run
-     - -27.6 (final stage); -7.7 at global route; +0.5 at placement
-     - -177.5
-     - -8.7 (final stage)
+     - routed (0 violations, 0 antenna), GDS, whole sign-off run (slack open; electrical fails on two pins at 320.5 and 320.1 ps; crossings passes)
+     - -27.6 (sign-off); -7.7 at global route; +0.5 at placement
+     - -177.7
+     - -8.7 (sign-off)
      - 0
-     - -
-     - 463.104 x 289.440 um, 40,798 instances at global route
+     - 0 (router), 0 antenna; DRC and LVS pass
+     - 463.104 x 289.440 um, 35,023 top cells
+     - ``top_route_6.rst``
+   * - crinoid_fdb 27, run 26 through the ECO stage, now in the flow (non-default rules set aside while the router runs)
+     - ECO routed (0 violations, 0 antenna), final stage, GDS, whole sign-off run (SIGNOFF OPEN, slack open)
+     - -4.3 (sign-off); -4.7 at the ECO stage's extraction
+     - -4.3
+     - +5.1 (sign-off)
+     - 0
+     - 0 (router), 0 antenna; DRC and LVS pass
+     - 463.104 x 289.440 um, 35,045 top cells
      - ``top_route_6.rst``

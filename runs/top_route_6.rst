@@ -1,5 +1,5 @@
-Top run 26: access copies per unit and the reset's drivers at the synchronizer
-==============================================================================
+Top runs 26 and 27: access copies per unit, the reset's drivers at the synchronizer, and the ECO stage
+======================================================================================================
 
 Run: crinoid_fdb 26, ``make top-grt`` and then ``make top-route`` on the
 views of fdb_bank 7 and fdb_tree 7, with the RTL of commit ``d898268`` and
@@ -147,16 +147,166 @@ stage's own extraction (which equalled sign-off's on run 24) reads:
 
 Most setup misses are the output buffer's read into ``res_data`` (16 of
 the 18 listed), then a request crossbar queue read (-3.0 ps). The access
-and reset paths are gone. Hold now misses at FF by 8.7 ps. No sign-off run
-of run 26 was made in this record, so crossings, DRC, LVS, IR, clocks and
-the rest are unread on it, and its flat timing, scan shift and views were
-not run.
+and reset paths are gone. Hold now misses at FF by 8.7 ps.
+
+Sign-off run
+------------
+
+``signoff run signoff/crinoid_fdb.toml --record`` on run 26's final
+database and GDS (commit ``55a3a90``, whose design and flow files are those
+of ``da1c747``), on ten cores beside the ECO stage below. Its verdict is
+SIGNOFF FAIL: 26 checks passed, electrical and levels failed, and slack is
+open on its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 26
+     - Run 24
+   * - slack (open)
+     - setup -27.6 ps at SS (func; 19 of 16,742 endpoints, TNS -177.7 ps);
+       hold -8.7 ps at FF (func and shift; 7 endpoints, TNS -17.9 ps)
+     - -65.3 ps (59 endpoints); +1.2 ps
+   * - electrical (fail)
+     - slew 320.5 and 320.1 ps at SS on ``_25108_/A2`` and ``_25165_/A2``
+       (at most 320 ps), in func and shift; capacitance met
+     - met, 308.6 ps
+   * - levels (fail)
+     - the partitions' sign-off reports in ``build/signoff`` predate the
+       top's RTL of commit ``d898268``, which their testbench includes;
+       their ``--release`` runs on ``da1c747`` passed, but in folders of
+       their own
+     - passed
+   * - crossings
+     - pass (7 of 7): the chain stage's fix of commit ``3bb7484`` holds on
+       a routed top
+     - fail, chain 4 ended on the ack synchronizer's first stage
+   * - clocks
+     - pass; port-register skew 26.7 ps at SS, 33.3 ps at TT and 37.9 ps
+       at FF (at most 50 ps, 0 of 305 over); clock-pin slew 52.7 ps at TT
+       (0 of 8,166 pins over 60 ps)
+     - pass; 23.4 ps at SS, 43.0 ps
+   * - ir
+     - pass; VDD 1.62%, VSS 1.91% (at most 2%), both in u_bank3
+     - 1.63%, 1.91%
+   * - power
+     - 257.0 mW at TT on the workload
+     - 256.9 mW
+   * - drc, lvs, routing
+     - pass; the deck ran on 273 of the die's 1,363 windows (2 h 13 min on
+       a loaded machine); 0 opens, 0 shorts, 0 router violations
+     - pass
+   * - bench, coverage, mutants, equiv, gatesim, design, structure,
+       placement, grid, parasitics, corners, exceptions, constrained, sdc,
+       macros, rtl, power, lock, size, goals
+     - pass
+     - pass
+
+Own checks on run 26's final database: ``make scan-shift`` passes on all
+13 chains (the top's four long chains with 53, 58, 86 and 80 lock-up
+latches, 22,860 of 22,860 scan flops on chains), and ``scripts/check_top.tcl``
+passes (outline, keep-out, channels 10.80 to 10.87 um, pins, layers,
+chains).
+
+ECO stage
+---------
+
+The ECO stage (``flow/top/eco.tcl``) ran on run 26's routed database on
+twelve threads. It now takes margins over its own extraction, 10 ps for
+setup and 5 ps for hold (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``).
+
+- Its extraction before repair read exactly what sign-off read: setup
+  -27.6 ps at SS (TNS -177.5 ps), hold -8.7 ps at FF, and two slew
+  violations.
+- The repairs: two buffers on the one net over the slew limit, ten cells
+  resized (five up, five to a faster Vt), one cloned and one pin swap for
+  setup, and 19 hold buffers (HB4xp67). With estimated wires on the 68
+  touched nets, setup read +10.3 ps at SS and hold +5.2 ps at FF.
+- No cell moved, 46 nets lost their wires, and the other 35,809 kept
+  theirs.
+
+The first run's detailed route did not converge. Its first pass, over the
+whole die, ended at 1,506 violations: 386 M1 and 707 M2 metal-spacing
+markers, the rest shorts and end-of-line markers on M2 to M4. The second
+pass ended at 1,089. In the third pass the router stopped on DRT-1231, a
+pin without an access point (``u_ctrl.u_counters.count_low[30]``'s D, on a
+net the ECO did not touch), and the stage dropped that net's wire and
+routed again. That round's first pass ended at 2,599: M1 spacing went from
+386 to 772 and M2 from 707 to 1,403, while the other kinds stayed where
+they were. The run was stopped after 2 hours 50 minutes.
+
+Cause: a detailed route of ORFS's routed gcd with nothing changed gives 4
+M1 spacing markers, all at the pins of the clock net ``clknet_0_clk``,
+which carries the tree's non-default rule (double spacing). With that rule
+taken off the two clock nets first, the same route gives 0. Read back from
+the database, a wire with a non-default rule has lost its taper at the
+pins, so the router marks those pins again on each first pass. The top
+has 324 such nets.
+
+Fix: the stage takes the non-default rule off every untouched net while
+the router runs, and gives it back afterwards. The touched nets keep
+theirs. On gcd the first pass then gave 23 violations in place of 27 and
+the self-test passed (6 of 6). On the top the first pass gave 395
+violations (no M1 spacing marker, 12 on M2), then 2, 5 and 0, in 28
+minutes. That run then stopped on a Tcl parse error, because its script
+file was edited while it ran, and wrote no database. It was run again from
+a copy of the same file, as run 27 below.
+
+Run 27: the ECO stage in the flow
+---------------------------------
+
+Run 27 is run 26's routed database through the ECO stage, which now sits
+in the flow between the detailed route and the final stage. The final
+stage reads its database, and ``make top-gds`` builds through it. Run 27
+ran the stage on twelve threads, with the rest of the machine free, then
+the final stage and the GDS.
+
+- Repairs: as above (22 new cells, 10 resized, 1 cloned), since the stage
+  repeats exactly.
+- Detailed route: 395 violations after the first pass, then 2, 5 and 0,
+  in 25 minutes. 35,807 of the 35,809 untouched nets kept their wires
+  exactly, and two (``net7824``, ``net12390``) were rerouted.
+- Antennas: 0 violations.
+- Whole stage: 31.5 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final stage, func
+     - Run 27
+     - Run 26
+   * - Setup at SS
+     - -4.7 ps, TNS -4.7 ps, one endpoint
+     - -27.6 ps, TNS -177.5 ps
+   * - Hold at FF
+     - +5.1 ps
+     - -8.7 ps
+   * - Slew and capacitance violations
+     - 0 and 0
+     - 2 and 0
+
+The one setup miss left is the input ``res_ready`` into
+``u_egress.cnt_res_out``. Before the ECO it missed by 1.4 ps. With its
+estimated wires the ECO's repair read it as met, but the routed wires put
+it 4.7 ps short. Its input budget is referred to a port register's clock
+at 688.6 ps, while the capturing register is clocked at 577.4 ps (SS), so
+the path carries the clock tree's spread between branches described
+above.
+
+Run 27's whole sign-off run (``--record``) gives SIGNOFF OPEN: 28 checks
+pass, and slack is open on its pending row with setup -4.3 ps at SS on the
+one endpoint above (1 of 16,742). Hold is +5.1 ps at FF, the worst slew
+309.9 ps at SS, port-register skew 26.7 ps at SS, clock-pin slew
+53.2 ps at TT, IR 1.62% on VDD and 1.91% on VSS, and power
+257.0 mW. Levels passes on the partitions' whole runs of commit
+``55a3a90`` (SIGNOFF PASS, 29 checks each). Flat timing of run 27 meets hold
+(+4.1 ps at FF) and every partition port, and misses setup by 12.8 ps on
+the same input path (``runs/flat_timing.rst``).
 
 Next steps
 ----------
 
-- A whole sign-off run on run 26, with flat timing, scan shift and the
-  views, then the ECO stage for the last hold and setup misses.
 - The clock tree: launch and capture part near the root with about 500 ps
   each below the split, which costs 70 to 90 ps of derate on every path
   between the gated and the free registers. A tree whose gated and free

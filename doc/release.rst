@@ -1,0 +1,121 @@
+Crinoid-FDB release 1.0
+=======================
+
+Release 1.0 is the routed top run crinoid_fdb 27 on the partitions fdb_bank
+7 and fdb_tree 7. It is **not signed off**. Both partitions pass their
+sign-off runs, but the top does not pass its own. Its whole sign-off run gives SIGNOFF OPEN: setup misses by 4.3 ps at SS on one endpoint, and every other check passes. Flat timing across the levels misses setup by 12.8 ps on the same input path. It is released
+as the best routed database after seven attempts at the top's timing, each
+listed in the sign-off pending list with its figure and cause.
+
+Commit
+------
+
+Release 1.0 is the commit tagged ``v1.0``. It builds run 27: its RTL is
+that of commit ``d898268``, and its constraints, sign-off configuration
+(apart from the pending list) and flow up to the detailed route are those
+of commit ``da1c747``, which built run 26. The release commit puts the ECO stage between the detailed route and
+the final stage, and sets the router's non-default rules aside on untouched
+nets while it routes.
+
+The partitions' layouts are those of fdb_bank 6 and fdb_tree 6 (commit
+``55381a6``). Their RTL, constraints and flow have not changed since, and
+runs 7 signed them off again on later top RTL, since their testbench
+includes it.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - fdb_bank
+     - whole run on fdb_bank 7, commit ``55a3a90``
+     - SIGNOFF PASS, 29 checks
+   * - fdb_tree
+     - whole run on fdb_tree 7, commit ``55a3a90``
+     - SIGNOFF PASS, 29 checks
+   * - crinoid_fdb
+     - whole run with ``--record`` on run 27 (flow of commit ``9d17dd7``)
+     - SIGNOFF OPEN (28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record)
+   * - crinoid_fdb
+     - whole run with ``--record`` on run 26, commit ``55a3a90``
+     - SIGNOFF FAIL: 26 checks pass; electrical fails (slew 320.5 and
+       320.1 ps against 320 ps on two pins), and so does levels, because the
+       partitions' own reports then predated the top RTL of ``d898268``;
+       slack is open on its pending row
+
+The partitions' ``--release`` runs on commit ``da1c747`` passed 29 checks
+each. The top's ``--release`` run was not made: its slack item is open, so
+its release bars fail by definition, and a whole top run takes about an
+hour.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 27
+   * - ``make scan-shift``
+     - PASS: all 13 chains shift (bank 4, tree 4, top 5), 22,860 of 22,860
+       scan flops of the top's four long chains traced, 277 lock-up latches
+   * - ``scripts/check_top.tcl`` on the final database
+     - PASS: outline 463.104 x 289.440 um on the grid, keep-out, channels
+       10.80 to 10.87 um, pins, layers, chains
+   * - ``make four-state``
+     - PASS, and its self-test fails on its bad case as it should (on the
+       RTL of ``d898268``)
+   * - ``make flat-timing``
+     - FAIL: setup -12.8 ps at SS in ``func`` (5 endpoints, TNS -22.2 ps),
+       on the top's input ``res_ready`` into ``u_egress.cnt_res_out``; hold
+       met at +4.1 ps at FF, every partition port group met, ``shift`` met.
+       It rests on a typical-only SRAM model
+   * - ``make check-vt-share``
+     - PASS: SLVT is 6.2% of 144,656 cells (at most 28%)
+   * - ``make handoff``
+     - PASS: 35 files (710 MB) in ``build/handoff``, every view read back by
+       its tool (LEF and Liberty pins against the netlists, GDS cell names,
+       SPEF annotation in OpenSTA, constraints, budget record, flat timing
+       of the same sign-off files)
+   * - ``make eco-selftest``
+     - PASS, 6 of 6 (the stage keeps 413 of 417 untouched wires on gcd,
+       and its bad cases fail)
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Top setup (pending, seven attempts)
+     - -4.3 ps at SS on one endpoint, ``res_ready`` into
+       ``u_egress.cnt_res_out``
+     - the input budget is referred to a port register clocked 111 ps
+       later than the capturing counter at SS; the clock tree's spread
+       between its gated and free branches
+   * - Flat timing (pending, four attempts)
+     - setup -12.8 ps at SS on the same path (5 endpoints); hold met
+     - as above
+   * - SRAM timing and power
+     - every SRAM figure
+     - a typical-only model derated by 10%, so those figures are estimates
+
+What was not run
+----------------
+
+- ``make signoff`` and ``make handoff`` were not run from a clean checkout
+  of the release commit. A full rebuild takes most of a day on this machine
+  (the top's detailed route alone took 3 h 22 min on shared cores). Run 26
+  was built stage by stage and run 27 from its routed database. Every stage
+  is pinned to a thread count so that a rebuild should repeat it, but a
+  repeat has not been checked.
+- The top's ``--release`` run, as above.
+- The DRC deck ran on 273 of the top's 1,363 windows, as the sign-off
+  command draws them.

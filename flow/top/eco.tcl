@@ -75,6 +75,25 @@ proc read_extracted {name} {
 # refuses a state with cells deleted after them (EST-0104)
 remove_fillers
 
+# Apply the hand edits first, for the same reason: made after the
+# parasitics, they leave the resizer with nets to estimate again, and every
+# repair then stops (EST-0104). The edit script lists the nets and cells
+# that it changed in eco_edited_nets and eco_edited_insts. The edited nets
+# lose their wires here, so that they get estimated wires below and not the
+# extractor's, and they are routed again with the repairs' nets.
+set eco_edited_nets {}
+set eco_edited_insts {}
+if {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""} {
+  puts "eco: edits from $::env(ECO_EDIT)"
+  source $::env(ECO_EDIT)
+  foreach name $eco_edited_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: edited net $name is not in the database" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "eco: [llength $eco_edited_nets] edited nets unwired, [llength $eco_edited_insts] cells edited"
+}
+
 # Estimate from placement first, so that the nets the repair changes get
 # estimated wires in place of their extracted ones and not wire load models
 estimate_parasitics -placement
@@ -102,6 +121,13 @@ read_extracted eco_before
 foreach name [array names copy] {
   restore_wire $name
 }
+# The extractor writes no section for the unwired edited nets, and reading
+# its file leaves them without wires in the timing: estimate them from
+# their placement, and time everything again
+foreach name $eco_edited_nets {
+  est::estimate_parasitic_net [get_nets $name]
+}
+sta::delays_invalid
 use_mode func
 report_top_timing eco_before
 puts [format "eco_before: %d slew and %d capacitance violations" \
@@ -111,6 +137,10 @@ puts [format "eco_before: %d slew and %d capacitance violations" \
 array set cell {}
 foreach inst [$block getInsts] {
   set cell([$inst getName]) [cell_state $inst]
+}
+# Edited cells count as changed, so that they are legalized and their nets routed
+foreach name $eco_edited_insts {
+  set cell($name) edited
 }
 array set pins {}
 array set shapes {}
@@ -128,9 +158,18 @@ puts "eco: [array size shapes] of [array size pins] nets wired before repair"
 set_global_routing_layer_adjustment [join $route_layers -] 0.25
 global_route -start_incremental
 
+# A repair that the resizer refuses for its parasitics' state (EST-0104)
+# would leave the stage to route an unrepaired database: stop instead
+proc eco_stopped {what message} {
+  puts "eco: $what stopped: $message"
+  if {[string match *EST-0104* $message]} {
+    error "eco: $what refused on the parasitics' state (EST-0104)"
+  }
+}
+
 # Repair slew and capacitance
 if {[catch repair_design message]} {
-  puts "eco: electrical repair stopped: $message"
+  eco_stopped "electrical repair" $message
 }
 
 # Margins in ps over the stage's own extraction, since sign-off extracts and
@@ -142,15 +181,12 @@ puts "eco: margins setup $eco_setup_margin ps, hold $eco_hold_margin ps"
 # Repair setup without new buffers. The resizer builds a new buffer's tree
 # from the routed database's guides, and on gcd it stopped there (RSZ-0074).
 if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering} message]} {
-  puts "eco: setup repair stopped: $message"
+  eco_stopped "setup repair" $message
 }
 
-# Repair hold, then apply any hand edits
+# Repair hold. Its procedure prints its own stop; the state that EST-0104
+# refuses would have stopped the two repairs above first.
 repair_hold eco $eco_hold_margin
-if {[info exists ::env(ECO_EDIT)]} {
-  puts "eco: edits from $::env(ECO_EDIT)"
-  source $::env(ECO_EDIT)
-}
 
 # Legalize with every unchanged cell locked, so that only new and resized
 # cells move and their neighbours keep their wires
@@ -198,6 +234,9 @@ foreach net [$block getNets] {
 }
 foreach name [array names pins] {
   if {[$block findNet $name] eq "NULL"} { dict set touched $name 1 }
+}
+foreach name $eco_edited_nets {
+  dict set touched $name 1
 }
 # Route again the signal nets of the detailed route's last markers, since the
 # router left them after its last pass and only new wires clear them

@@ -19,8 +19,10 @@ Variable            Use
 ``ECO_TIMING``      script that reads the views and constraints in place of
                     the top's, and defines ``use_mode``, ``repair_hold``,
                     ``report_top_timing`` and ``report_partition_clocks``
-``ECO_EDIT``        script of hand edits (``insert_buffer`` and the like),
-                    sourced after the repairs
+``ECO_EDIT``        script of hand edits, sourced ahead of the repairs; it
+                    lists the nets that it changes in ``eco_edited_nets``,
+                    which the stage then estimates (the top's flow gives
+                    ``flow/top/eco_edit.tcl``)
 ``ECO_SDC``         constraints that ``block_timing.tcl`` reads
 ``ECO_LIBS``        macro views that ``block_timing.tcl`` reads at both
                     corners
@@ -53,3 +55,9 @@ unwired     ``eco.odb`` of eco with every twentieth wire   FAIL, nets without
 Note that routing every net again from the input's own guides gives exactly
 the input's wires on gcd, so ``reroute_all.tcl`` routes the nets globally
 again with a layer adjustment of 0.5 first.
+
+Two cases check that the stage stops on bad input before it writes a
+database: ``eco_bad_marker`` gives it a marker report naming a net that gcd
+does not have (``markers_bad.rpt``), and ``eco_bad_edit`` gives it the top's
+own hand edits (``flow/top/eco_edit.tcl``), whose cells gcd does not have.
+Both must stop with their own message.

@@ -101,6 +101,24 @@ else
   failed=$((failed + 1))
 fi
 
+# The top's hand edits name cells of the routed top: on gcd they find none,
+# and the stage stops before it changes anything
+echo "selftest: ECO with the top's hand edits on gcd"
+mkdir -p "$build/eco_bad_edit"
+if ECO_EDIT=flow/top/eco_edit.tcl TOP_BUILD=$build/eco_bad_edit ECO_INPUT=$routed \
+   ECO_OUTPUT=$build/eco_bad_edit/eco.odb ECO_TIMING=$cases/block_timing.tcl ECO_SDC=$cases/gcd.sdc \
+   ECO_HOLD_MARGIN=70 openroad -no_init -exit -threads 4 flow/top/eco.tcl > "$build/eco_bad_edit/eco.log" 2>&1; then
+  echo "selftest: FAIL ECO went on past an edit on a missing cell"
+  failed=$((failed + 1))
+elif grep -q "eco edit: no instance u_egress.cnt_res_out" "$build/eco_bad_edit/eco.log" && [ ! -f "$build/eco_bad_edit/eco.odb" ]; then
+  echo "selftest: ECO stopped at the missing cell as it should"
+  passed=$((passed + 1))
+else
+  tail -5 "$build/eco_bad_edit/eco.log"
+  echo "selftest: FAIL ECO stopped for another reason"
+  failed=$((failed + 1))
+fi
+
 echo "selftest: routing every net of gcd again"
 BAD_INPUT=$routed BAD_OUTPUT=$build/reroute_all.odb openroad -no_init -exit -threads 4 $cases/reroute_all.tcl \
   > "$build/reroute_all.log" 2>&1 || { tail -5 "$build/reroute_all.log"; exit 1; }

@@ -17,7 +17,8 @@
 # The edits keep the logic and move where it sits:
 # E1: the register goes beside its gate, its D pin on the gate's output; the
 #     four buffers carry its Q west instead (their slack there is over
-#     500 ps), and its clock comes from the nearest leaf of the same tree;
+#     500 ps), its clock comes from the nearest leaf of the same tree, and
+#     its scan enable from the nearest register's net of the enable tree;
 # E2: the pop gates go beside the last buffer of res_ready's trunk, and the
 #     OR2 takes res_ready from that buffer; their other inputs have over
 #     440 ps of slack.
@@ -107,7 +108,46 @@ if {$leaf eq ""} { error "eco edit: no leaf buffer of $tree" }
 set clk_new [eco_net_of $leaf Y]
 [$ff findITerm CLK] disconnect
 [$ff findITerm CLK] connect $clk_new
-eco_note $d_gate $d_chain $q_old $clk_old $clk_new
+# The scan enable from the nearest register's net of the same enable tree,
+# since the old net would reach 165 um for this one pin (441 ps of slew at
+# SS in a first run). The tree is followed from the pin's net through
+# buffers to the scan_en port.
+proc eco_enable_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+set se_old [eco_net_of $ff SE]
+if {[eco_enable_root $se_old] ne "scan_en"} {
+  error "eco edit: [$ff getName]/SE is not on a buffer tree of scan_en"
+}
+set se_new ""
+set se_distance 1e18
+foreach inst [$eco_block getInsts] {
+  if {$inst eq $ff || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $ff_x) + abs($y - $ff_y)}]
+  if {$distance < $se_distance && [eco_enable_root [$iterm getNet]] eq "scan_en"} {
+    set se_distance $distance
+    set se_new [$iterm getNet]
+  }
+}
+if {$se_new eq ""} { error "eco edit: no scan enable net near [$ff getName]" }
+[$ff findITerm SE] disconnect
+[$ff findITerm SE] connect $se_new
+eco_note $d_gate $d_chain $q_old $clk_old $clk_new $se_old $se_new
+puts [format "eco edit: E1 %s takes its scan enable from %s, whose nearest register is %.1f um away, in place of %s" \
+  [$ff getName] [$se_new getName] [expr {$se_distance / 1000.0}] [$se_old getName]]
 puts [format "eco edit: E1 %s moved to (%.3f, %.3f) beside %s, clocked from %s (%.1f um away) in place of %s" \
   [$ff getName] [expr {$ff_x / 1000.0}] [expr {$ff_y / 1000.0}] [$gate getName] [$leaf getName] \
   [expr {$leaf_distance / 1000.0}] [$clk_old getName]]

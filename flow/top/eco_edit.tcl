@@ -21,7 +21,9 @@
 #     its scan enable from the nearest register's net of the enable tree;
 # E2: the pop gates go beside the last buffer of res_ready's trunk, and the
 #     OR2 takes res_ready from that buffer; their other inputs have over
-#     440 ps of slack.
+#     440 ps of slack;
+# E3: the same for the output buffer's second pop branch, whose NOR2 also
+#     feeds a branch to the west and so stays, with a copy beside the trunk.
 # The nets that change are listed in eco_edited_nets and the cells in
 # eco_edited_insts, for the stage to estimate, legalize and route again.
 
@@ -179,6 +181,40 @@ lappend eco_edited_insts [$pop_or getName] [$pop_oa getName]
 puts [format "eco edit: E2 %s and %s moved beside %s (%.3f, %.3f), %s/B from %s" \
   [$pop_or getName] [$pop_oa getName] [$trunk_buffer getName] [expr {$trunk_x / 1000.0}] \
   [expr {$trunk_y / 1000.0}] [$pop_or getName] [$trunk getName]]
+
+# E3: the other pop branch. Its NOR2 (beside the first pop gates' old
+# place) also took res_ready west, and its AO21 sent the result back east
+# to the result registers (+5.9 ps at SS in run 28a, the worst path left).
+# The NOR2's other branch goes west, so the NOR2 stays and a copy of it
+# beside the trunk drives the AO21, which moves there too.
+set pop_nor [eco_inst _27813_ NOR2*]
+set pop_ao [eco_inst _27814_ AO21*]
+if {[eco_net_of $pop_nor B] ne $trunk || [eco_net_of $pop_ao B] ne [eco_net_of $pop_nor Y]} {
+  error "eco edit: the second pop branch is not as expected"
+}
+set nor_out [eco_net_of $pop_nor Y]
+set copy_name eco_copy_27813
+set copy_net_name eco_copy_27813_y
+if {[$eco_block findInst $copy_name] ne "NULL" || [$eco_block findNet $copy_net_name] ne "NULL"} {
+  error "eco edit: $copy_name is already in the database"
+}
+set pop_copy [odb::dbInst_create $eco_block [$pop_nor getMaster] $copy_name]
+set copy_net [odb::dbNet_create $eco_block $copy_net_name]
+[$pop_copy findITerm A] connect [eco_net_of $pop_nor A]
+[$pop_copy findITerm B] connect $trunk
+[$pop_copy findITerm Y] connect $copy_net
+[$pop_ao findITerm B] disconnect
+[$pop_ao findITerm B] connect $copy_net
+set copy_x [expr {$pop_x + [[$pop_or getMaster] getWidth] + [[$pop_oa getMaster] getWidth]}]
+$pop_copy setLocation $copy_x $trunk_y
+$pop_copy setPlacementStatus PLACED
+$pop_ao setLocation [expr {$copy_x + [[$pop_nor getMaster] getWidth]}] $trunk_y
+eco_note $nor_out
+eco_note_inst $pop_copy
+eco_note_inst $pop_ao
+lappend eco_edited_insts $copy_name [$pop_ao getName]
+puts [format "eco edit: E3 %s, a copy of %s, and %s placed beside %s, %s/B from the copy" \
+  $copy_name [$pop_nor getName] [$pop_ao getName] [$trunk_buffer getName] [$pop_ao getName]]
 
 set eco_edited_nets [lsort -unique $eco_edited_nets]
 puts "eco edit: [llength $eco_edited_nets] nets changed"

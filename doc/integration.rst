@@ -14,13 +14,14 @@ Both partitions were rebuilt once for the rebudget of their port budgets.
 As fdb_bank 7 and fdb_tree 7 they pass their whole sign-off runs on commit
 ``55a3a90`` (SIGNOFF PASS, 29 checks each). The top run crinoid_fdb 26 is
 built on their views, with the RTL of commit ``d898268`` and the flow of
-commit ``da1c747``, and routed to 0 violations. Release 1.0 is crinoid_fdb
-27, which is run 26 after the ECO stage. That stage placed 22 cells in free
-sites and rerouted 48 nets, so the layout tables measured on run 26 hold
-for run 27. The whole sign-off run of run 27 gives SIGNOFF OPEN (28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record): setup
-misses by 4.3 ps at SS on one endpoint, and every other check passes. The
-block is therefore not signed off. Top sign-off and Open items give the
-details.
+commit ``da1c747``, and routed to 0 violations. Release 1.1 is crinoid_fdb
+28, which is run 26 after the ECO stage with its hand edits for the input
+``res_ready``. That stage moved four cells, placed 24 new ones in free
+sites and rerouted 77 nets, so the layout tables measured on run 26 hold
+for run 28. The whole sign-off run of run 28 gives SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record), and flat
+timing across the levels passes. Release 1.0 was run 27, the same layout
+through the ECO stage without the edits, which missed setup by 4.3 ps.
+Top sign-off and Open items give the details.
 Every table names the run its figures come from.
 
 .. list-table:: Runs the figures come from
@@ -48,8 +49,13 @@ Every table names the run its figures come from.
      - ``runs/top_route_6.rst``
    * - crinoid_fdb 27
      - Run 26 through the ECO stage, with its final database, GDS and whole
-       sign-off run (SIGNOFF OPEN: 28 checks pass, slack open); the release
+       sign-off run (SIGNOFF OPEN: 28 checks pass, slack open); release 1.0
      - ``runs/top_route_6.rst``
+   * - crinoid_fdb 28
+     - Run 26 through the ECO stage with its hand edits for ``res_ready``,
+       with its final database, GDS, whole sign-off run (SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record))
+       and flat timing (PASS); release 1.1
+     - ``runs/top_route_7.rst``
 
 Outline and placement
 ---------------------
@@ -437,7 +443,7 @@ spread of the port registers about it is limited to 5% of the period.
      - -12.5 to +10.1 ps
      - not measured
 
-.. list-table:: Clocks at sign-off (crinoid_fdb 26 whole sign-off run, routed and extracted; not signed off)
+.. list-table:: Clocks at sign-off (crinoid_fdb 28 whole sign-off run, routed and extracted)
    :header-rows: 1
 
    * - Figure
@@ -447,28 +453,28 @@ spread of the port registers about it is limited to 5% of the period.
      - FF
    * - Mean ``clk`` arrival at the top's registers
      - 
-     - 644.8 ps
-     - 495.7 ps
-     - 412.8 ps
+     - 645.1 ps
+     - 496.0 ps
+     - 413.0 ps
    * - Mean ``hclk`` arrival at the top's registers
      - 
-     - 136.9 ps
-     - 100.3 ps
+     - 137.0 ps
+     - 100.4 ps
      - 79.7 ps
    * - ``clk`` port-register skew, 305 registers
      - 50 ps
-     - 26.7 ps
-     - 33.3 ps
-     - 37.9 ps
+     - 26.9 ps
+     - 34.7 ps
+     - 39.1 ps
    * - ``hclk`` port-register skew, 85 registers
      - 125 ps
-     - 17.5 ps
-     - 10.7 ps
-     - 7.2 ps
+     - 17.7 ps
+     - 10.8 ps
+     - 7.1 ps
    * - Clock-pin slew, 8,166 pins
      - 60 ps at TT
      - 
-     - 52.7 ps
+     - 53.0 ps
      - 
 
 .. list-table:: Partition clock insertion, ``clk`` pin to the mean at the registers (views of fdb_bank 7 and fdb_tree 7, the layouts of run 6)
@@ -827,19 +833,18 @@ and is given above.
 
 The bank's hold at FF is +4.1 ps, which does not cover the 4 to 6 ps that a
 partition's hold reads worse in flat timing than alone. Flat timing of
-crinoid_fdb 24 read +4.1 ps there as well, and so does flat timing of
-crinoid_fdb 27, so the flat assembly costs the bank nothing there, but the
+crinoid_fdb 24 and 27 read +4.1 ps there as well, and so does flat timing of
+crinoid_fdb 28, so the flat assembly costs the bank nothing there, but the
 margin stays thin.
 
 Top sign-off
 ------------
 
 The top's whole sign-off run is on the final database and GDS of
-crinoid_fdb 27, which is run 26 after the ECO stage. Its verdict is
-SIGNOFF OPEN (28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record), so the design is not signed off. Slack is the only open
-check, on one setup endpoint.
+crinoid_fdb 28, which is run 26 after the ECO stage with its hand edits.
+Its verdict is SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record).
 
-.. list-table:: Top sign-off checks (crinoid_fdb 27 whole sign-off run)
+.. list-table:: Top sign-off checks (crinoid_fdb 28 whole sign-off run)
    :header-rows: 1
 
    * - Check
@@ -847,10 +852,9 @@ check, on one setup endpoint.
      - Limit
      - Result
    * - slack, setup
-     - open
+     - pass
      - 0
-     - -4.3 ps at SS in ``func``, 1 of 16,742 endpoints (``res_ready``
-       into ``u_egress.cnt_res_out``)
+     - +5.1 ps at SS in ``func`` (a request crossbar queue read pointer into ``u_req_xbar.g_bank[0].u_issue.req_src[9]``); the worst ``res_ready`` path +11.1 ps in the final stage; run 27: -4.3 ps
    * - slack, hold
      - pass
      - 0
@@ -858,7 +862,7 @@ check, on one setup endpoint.
    * - electrical
      - pass
      - 320 ps slew
-     - 309.9 ps at SS, 0 pins over; run 26: 320.5 ps on 2 pins
+     - 311.8 ps at SS, 0 pins over (``_27814_/A2``, a side input of a moved pop gate); run 27: 309.9 ps
    * - levels
      - pass
      -
@@ -871,7 +875,7 @@ check, on one setup endpoint.
    * - clocks
      - pass
      - 50 ps skew, 60 ps slew
-     - Port-register skew 26.7 ps at SS (37.8 ps at FF), clock-pin slew 53.2 ps at TT
+     - Port-register skew 26.9 ps at SS, 34.7 ps at TT, 39.1 ps at FF (0 of 305 over), clock-pin slew 53.0 ps at TT
    * - ir
      - pass
      - 2%
@@ -883,23 +887,20 @@ check, on one setup endpoint.
    * - drc, lvs, routing
      - pass
      -
-     - DRC deck run on 273 of 1,363 windows; 0 opens, 0 shorts, 0 router
-       violations
+     - DRC deck run on 273 of 1,363 windows, 0 markers beyond the stock rules; LVS 0 opens and 0 shorts; 0 router violations
 
-The one setup miss is the input ``res_ready`` into the egress's output
-counter. Its input budget is referred to a port register's clock at
-688.6 ps at SS, while the counter is clocked at 577.4 ps, so the path
-carries the clock tree's spread between its branches. That spread, about
-500 ps of tree on each side below the split where launch and capture part,
-also costs 70 to 90 ps of derate on paths between gated and free registers.
+Run 27, the same layout through the ECO stage without the edits, missed
+setup by 4.3 ps at SS on the input ``res_ready`` into the egress's result
+counter. The placer had left that counter's register by the ingress credit
+counter that it feeds, 165 um west of the gate that drives it, and the
+output buffer's pop gates 58 um west of ``res_ready``'s trunk, so the
+pop crossed the same strip out and back. The ECO stage's hand edits move
+the register beside its gate and the pop gates beside the trunk, with the
+logic unchanged (``runs/top_route_7.rst``). The worst ``res_ready`` path
+is now +11.1 ps at SS in the final stage's own extraction, and the worst
+setup path at the top is a register path of the request crossbar.
 
-Run 26, the same layout before the ECO stage, read setup -27.6 ps at SS (19
-endpoints, mostly the output buffer's read into ``res_data``), hold
--8.7 ps at FF, and two pins 0.5 ps and less over the slew limit. The ECO
-stage resized ten cells, cloned one, and added 19 hold buffers and two slew
-buffers. The run record ``runs/top_route_6.rst`` gives the details.
-
-The scan shift simulation passes every chain of run 27's final netlists,
+The scan shift simulation passes every chain of run 28's final netlists,
 and the floorplan check passes on its final database.
 
 Scan
@@ -1011,13 +1012,12 @@ Views
 ``make handoff`` collects every level's views into ``build/handoff``, each
 named after its level and corner (for example ``fdb_bank.lef`` and
 ``fdb_bank_slow.lib``), checks each view with the tool that reads it, and
-writes a ``README.txt`` with the results. On crinoid_fdb 27 it wrote 35
-files (710 MB) in 1,169 s, beside the top's sign-off run, and every view
+writes a ``README.txt`` with the results. On crinoid_fdb 28 it wrote 35
+files (710 MB) in 1,158 s, beside the top's sign-off runs, and every view
 passed its read-back check: the bank with 192 pins and 24,693 nets, the
-tree with 430 pins and 15,254 nets, the top with 369 pins and 35,887 nets,
+tree with 430 pins and 15,254 nets, the top with 369 pins and 35,889 nets,
 its two constraint files and the flat port table of the same sign-off
-files. The top's views come from a database that is not signed off (Top
-sign-off above).
+files. It ran in the build folder of run 28, not from a clean checkout.
 
 .. list-table:: Views in ``build/handoff`` (level L is ``fdb_bank``, ``fdb_tree`` or ``crinoid_fdb``)
    :header-rows: 1
@@ -1100,31 +1100,29 @@ Open items
      - Status
      - Run
    * - Top setup and hold
-     - Setup not met, -4.3 ps at SS in ``func`` on one endpoint
-       (``res_ready`` into ``u_egress.cnt_res_out``); hold met. Seven
-       attempts have missed (runs 20 to 24, 26 and 27). The cause common
-       to what is left is the clock tree's spread between its gated and
-       free branches.
-     - crinoid_fdb 27 whole sign-off run
+     - Closed. Setup and hold met on run 28 (setup +5.1 ps at SS; hold
+       +5.1 ps at FF), after seven attempts that missed (runs 20 to 24, 26
+       and 27). The margins are thin.
+     - crinoid_fdb 28 whole sign-off run
    * - Top clock-domain crossings
      - Closed. Passes (7 of 7) with the corrected chain stage.
-     - crinoid_fdb 26 and 27 whole sign-off runs
+     - crinoid_fdb 26, 27 and 28 whole sign-off runs
    * - Flat timing of the routed assembly, per port
-     - Fails on setup only: -12.8 ps at SS in ``func`` (5 endpoints, TNS
-       -22.2 ps), the top's input ``res_ready`` into
-       ``u_egress.cnt_res_out``, as at the top's sign-off. Hold is met
-       (+4.1 ps at FF), every partition port group meets (``evt_``
-       +5.9 ps, the banks' ``rst_n`` +92.7 ps, ``fres_`` +20.4 ps), and
-       ``shift`` meets. Each port's slack is in the flat timing's port
-       table. The figures rest on a typical-only SRAM model.
-     - crinoid_fdb 27
+     - Closed. Passes: setup +1.8 ps at SS in ``func`` (``res_ready`` into
+       ``u_egress.u_out_buffer.res_data[33]``), hold +4.1 ps at FF, every
+       partition port group met (``evt_`` +5.9 ps, the banks' ``rst_n``
+       +92.7 ps, ``fres_`` +20.4 ps), ``shift`` met. Each port's slack is in
+       the flat timing's port table. The figures rest on a typical-only
+       SRAM model.
+     - crinoid_fdb 28
    * - Timing ECO on the routed top
-     - Closed. The stage runs in the flow and routed its 22 cells to 0
-       violations, with 35,807 of 35,809 untouched nets keeping their wires
-     - crinoid_fdb 27
+     - Closed. The stage runs in the flow with its hand edits, and routed
+       its changes to 0 violations, with 35,796 of the untouched nets
+       keeping their wires
+     - crinoid_fdb 28
    * - Bank hold margin in flat timing
      - +4.1 ps alone and +4.1 ps flat
-     - fdb_bank 7, flat timing of crinoid_fdb 27
+     - fdb_bank 7, flat timing of crinoid_fdb 28
    * - M8 and M9 power over the PLL keep-out
      - Present. To be cleared only if the PLL needs those layers.
      - crinoid_fdb 26

@@ -1,5 +1,117 @@
-Crinoid-FDB release 1.0
-=======================
+Crinoid-FDB releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed top run crinoid_fdb 28 on the partitions fdb_bank
+7 and fdb_tree 7. Each level passes its whole sign-off run: fdb_bank 7 and
+fdb_tree 7 give SIGNOFF PASS (29 checks each), and crinoid_fdb 28 gives
+SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record). Flat timing across the levels passes, and so does every own
+check. The runs were made level by level and stage by stage, on the commits
+named below; ``make signoff`` has not been run from a clean checkout of the
+release commit (What was not run).
+
+Commit
+~~~~~~
+
+Release 1.1 is the commit tagged ``v1.1``. It builds run 28: its RTL is
+that of commit ``d898268``, and its constraints and flow up to the detailed
+route are those of commit ``da1c747``, which built run 26. Run 28 is run
+26's routed database through the ECO stage of the release commit, whose
+hand edits (``flow/top/eco_edit.tcl``) move the result counter's register
+and the output buffer's pop gates onto ``res_ready``'s path
+(``runs/top_route_7.rst``). The partitions' layouts are those of fdb_bank
+6 and fdb_tree 6 (commit ``55381a6``), signed off again as runs 7.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - fdb_bank
+     - whole run on fdb_bank 7, commit ``55a3a90``
+     - SIGNOFF PASS, 29 checks
+   * - fdb_tree
+     - whole run on fdb_tree 7, commit ``55a3a90``
+     - SIGNOFF PASS, 29 checks
+   * - crinoid_fdb
+     - whole run with ``--record`` on run 28 (ECO stage of commit
+       ``cfb90e4``)
+     - SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record)
+   * - crinoid_fdb
+     - whole run with ``--release`` on run 28
+     - SIGNOFF PASS (30 passed, the record check included; not applicable: frozen, antenna, rebuilt, faults)
+
+The partitions' ``--release`` runs on commit ``da1c747`` passed 29 checks
+each; their layouts, RTL, constraints and flow have not changed since.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 28
+   * - ``make scan-shift``
+     - PASS: all 13 chains shift (bank 4, tree 4, top 5), 277 lock-up
+       latches
+   * - ``scripts/check_top.tcl`` on the final database
+     - PASS: outline 463.104 x 289.440 um on the grid, keep-out, channels,
+       pins, layers, chains
+   * - ``make four-state``
+     - PASS, and its self-test fails on its bad case as it should
+   * - ``make flat-timing``
+     - PASS: setup +1.8 ps at SS in ``func`` (``res_ready`` into
+       ``u_egress.u_out_buffer.res_data[33]``), hold +4.1 ps at FF, every
+       partition port group met, ``shift`` met. It rests on a typical-only
+       SRAM model
+   * - ``make check-vt-share``
+     - PASS: SLVT is 6.2% of 144,658 cells (at most 28%)
+   * - ``make handoff``
+     - PASS: 35 files (710 MB) in ``build/handoff``, every view read back by its tool (LEF and Liberty pins against the netlists, GDS cell names, SPEF annotation in OpenSTA, constraints, budget record, flat timing of the same sign-off files); run in the build folder, not from a clean checkout
+   * - ``make eco-selftest``
+     - PASS, 7 of 7 (the stage keeps the untouched wires on gcd, and its
+       three bad cases fail, one of them the top's own edits)
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - SRAM timing and power
+     - every SRAM figure
+     - a typical-only model derated by 10%, so those figures are estimates
+   * - Thin margins
+     - top setup +5.1 ps at SS, hold +5.1 ps at FF; flat setup +1.8 ps,
+       flat hold +4.1 ps (the bank's own, which covers none of the 4 to
+       6 ps that a partition's hold can read worse flat than alone)
+     - met, with little to spare for a different extraction or SRAM model
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- ``make signoff`` and ``make handoff`` from a clean checkout of the
+  release commit. A full rebuild takes longer than a working session on this
+  machine (the top's detailed route alone took 3 h 22 min on shared cores,
+  then the ECO stage 27 minutes and the three whole sign-off runs about 4 h
+  one after another). Run 26 was built stage by stage and run 28 from its
+  routed database. Every stage is pinned to a thread count so that a
+  rebuild should repeat it, but a repeat has not been checked.
+- The DRC deck ran on the windows that the sign-off command draws, not on
+  the whole top.
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed top run crinoid_fdb 27 on the partitions fdb_bank
 7 and fdb_tree 7. It is **not signed off**. Both partitions pass their
@@ -8,7 +120,7 @@ as the best routed database after seven attempts at the top's timing, each
 listed in the sign-off pending list with its figure and cause.
 
 Commit
-------
+~~~~~~
 
 Release 1.0 is the commit tagged ``v1.0``. It builds run 27: its RTL is
 that of commit ``d898268``, and its constraints, sign-off configuration
@@ -23,7 +135,7 @@ runs 7 signed them off again on later top RTL, since their testbench
 includes it.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +165,7 @@ its release bars fail by definition, and a whole top run takes about an
 hour.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +198,7 @@ Own checks
        and its bad cases fail)
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +220,7 @@ Open items
      - a typical-only model derated by 10%, so those figures are estimates
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - ``make signoff`` and ``make handoff`` were not run from a clean checkout
   of the release commit. A full rebuild takes most of a day on this machine

@@ -281,3 +281,21 @@ the last column.
      - 0 (router), 0 antenna; DRC and LVS pass
      - 463.104 x 289.440 um, 35,045 top cells
      - ``top_route_6.rst``
+   * - crinoid_fdb 28a, run 26 through the ECO stage with hand edits E1 and E2 for ``res_ready`` (commit de8ceb8)
+     - ECO routed (0 violations), final stage; not signed off (the moved register's scan enable at 441 ps of slew), databases not kept
+     - +5.1 at the ECO stage's extraction; +5.9 on the worst ``res_ready`` path
+     - 0
+     - +5.1 (ECO stage)
+     - 0
+     - 0 (router)
+     - 463.104 x 289.440 um
+     - ``top_route_7.rst``
+   * - crinoid_fdb 28, run 26 through the ECO stage with hand edits E1 to E3 for ``res_ready`` (commit cfb90e4)
+     - ECO routed (0 violations, 0 antenna), final stage, GDS, whole sign-off run (SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record)), ``--release`` run (SIGNOFF PASS (30 passed, the record check included; not applicable: frozen, antenna, rebuilt, faults)), flat timing PASS
+     - +5.1 (sign-off); +5.1 at the ECO stage's extraction
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 (router), 0 antenna; DRC and LVS pass
+     - 463.104 x 289.440 um, 35,047 top cells
+     - ``top_route_7.rst``

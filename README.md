@@ -103,7 +103,9 @@ lanes side by side, each step with its log in `build/ci/`. A dry run from a
 clean clone of commit `3bb7484` with an empty HOME took 16 minutes (12 steps
 passed, 0 failed). A dry run of commit `da1c747` passed the same 12 steps in
 44 minutes, run at low priority beside a detailed route on twelve threads,
-so its time is not the uncontended one. The top lane is the longest (16 minutes: its placement
+so its time is not the uncontended one. A dry run of commit `fd1e3c8`
+passed the same 12 steps in 22 minutes, beside the ECO self-test on four
+threads for its first ten. The top lane is the longest (16 minutes: its placement
 runs the global placer twice, since the command engine's data side is placed
 by the tree and the rest placed again around it). Other targets:
 

@@ -162,6 +162,8 @@ Top
   is empty. It is written into the queue's next entry whenever the port
   register or the queue is occupied, and kept there only if it did not pass
   straight through, so the queue's clock gates never wait for ``res_ready``.
+  The queues of the egress and of the request issue read their head
+  through a one-hot read pointer, with no decoder ahead of the read mux.
 * Control: the AHB-Lite slave on ``hclk``, one request and acknowledge
   handshake with held data into ``clk``, the ``clk`` registers, the command
   engine, eleven event counters that take up to four events a clock, and the

@@ -157,6 +157,68 @@ foreach inst $cone {
 }
 puts "place: $cone_moved of [llength $cone] cells of the read word's fan-in moved to the tree's channel"
 
+# Hold res_ready's first loads at its pin
+# res_ready arrives 500 ps into the cycle and feeds the output buffer's port
+# load, its pop and the delivered-result register. The placer pulls that
+# register towards the counters it feeds and the pop gates towards the queue:
+# in run 27 the register lay 165 um west of the gate that forms its D, and the
+# pop gates 58 um west of the pin. Every gate that res_ready reaches through
+# buffers alone, and every register whose D such a gate drives (through
+# buffers too), is moved to the pin, so that res_ready's wires stay short and the slow side inputs
+# travel instead.
+set ready_bterm [$block findBTerm res_ready]
+if {$ready_bterm eq "NULL"} { error "place: no port res_ready" }
+set ready_box [$ready_bterm getBBox]
+set core [$block getCoreArea]
+set ready_x [expr {min(max(([$ready_box xMin] + [$ready_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+set ready_y [expr {min(max(([$ready_box yMin] + [$ready_box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+set ready_gates {}
+set ready_registers {}
+set front [list [$ready_bterm getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set gate [$iterm getInst]
+      set master [$gate getMaster]
+      if {[$master isBlock] || $gate in $ready_gates} continue
+      if {[regexp {^(SDF|DFF|ICG|DLL)} [$master getName]]} {
+        error "place: res_ready drives the register [$gate getName] with no gate between"
+      }
+      lappend ready_gates $gate
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[regexp {^BUF} [$master getName]]} {
+          lappend next [$output getNet]
+          continue
+        }
+        set loads [[$output getNet] getITerms]
+        while {[llength $loads]} {
+          set load [lindex $loads 0]
+          set loads [lrange $loads 1 end]
+          if {![$load isInputSignal]} continue
+          set register [$load getInst]
+          set load_master [[$register getMaster] getName]
+          if {[regexp {^BUF} $load_master]} {
+            lappend ready_gates $register
+            foreach buffered [$register getITerms] {
+              if {[$buffered isOutputSignal] && [$buffered getNet] ne "NULL"} { lappend loads {*}[[$buffered getNet] getITerms] }
+            }
+          } elseif {[[$load getMTerm] getName] eq "D" && [regexp {^(SDF|DFF)} $load_master] && $register ni $ready_registers} {
+            lappend ready_registers $register
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+if {![llength $ready_registers]} { error "place: res_ready reaches no register through one gate and buffers" }
+foreach inst [concat $ready_gates $ready_registers] { $inst setLocation $ready_x $ready_y }
+puts "place: [llength $ready_gates] gates and [llength $ready_registers] registers moved to res_ready's pin:\
+  [lmap inst $ready_registers {$inst getName}]"
+
 # Pull the clk reset's drivers back to its synchronizer
 lassign [$synchronizer getLocation] reset_x reset_y
 set reset_gates [lmap name $reset_names {
@@ -170,7 +232,7 @@ puts "place: [llength $reset_gates] reset gates moved to the synchronizer: $rese
 # Place the rest again around the held cells
 # -incremental places only unplaced cells, so the placer starts again from
 # the present locations instead
-set held [concat $cmd_data $reset_gates]
+set held [concat $cmd_data $reset_gates $ready_gates $ready_registers]
 foreach inst $held { $inst setPlacementStatus FIRM }
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 foreach inst $held { $inst setPlacementStatus PLACED }

@@ -37,7 +37,7 @@ TOP_VIEWS := $(sort $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST) \
 TOP_ENV := env -u SIGNOFF_MODE FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) \
   BANK_LEF=$(TOP_BANK_LEF) BANK_LIB_SLOW=$(TOP_BANK_LIB_SLOW) BANK_LIB_FAST=$(TOP_BANK_LIB_FAST) \
   TREE_LEF=$(TOP_TREE_LEF) TREE_LIB_SLOW=$(TOP_TREE_LIB_SLOW) TREE_LIB_FAST=$(TOP_TREE_LIB_FAST)
-TOP_OPENROAD := $(TOP_ENV) ECO_EDIT=flow/top/eco_edit.tcl openroad -no_init -threads $(TOP_THREADS) -exit
+TOP_OPENROAD := $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -exit
 
 # Rewrite a stage's hash file only when the content of its inputs changes, so
 # that make reruns the stage on content and not on dates.
@@ -129,7 +129,7 @@ TOP_EXTRA_cts := flow/top/timing.tcl flow/top/clock.tcl flow/top/channel.tcl $(T
 TOP_EXTRA_chains := $(TOP_EXTRA_cts)
 TOP_EXTRA_repair := $(TOP_EXTRA_cts)
 TOP_EXTRA_grt := $(TOP_EXTRA_cts)
-TOP_EXTRA_eco := $(TOP_EXTRA_cts) flow/top/eco_edit.tcl
+TOP_EXTRA_eco := $(TOP_EXTRA_cts)
 TOP_EXTRA_final := $(TOP_EXTRA_cts)
 
 define top_stage_rules

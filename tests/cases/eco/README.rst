@@ -22,7 +22,7 @@ Variable            Use
 ``ECO_EDIT``        script of hand edits, sourced ahead of the repairs; it
                     lists the nets that it changes in ``eco_edited_nets``,
                     which the stage then estimates (the top's flow gives
-                    ``flow/top/eco_edit.tcl``)
+                    none)
 ``ECO_SDC``         constraints that ``block_timing.tcl`` reads
 ``ECO_LIBS``        macro views that ``block_timing.tcl`` reads at both
                     corners
@@ -58,6 +58,6 @@ again with a layer adjustment of 0.5 first.
 
 Two cases check that the stage stops on bad input before it writes a
 database: ``eco_bad_marker`` gives it a marker report naming a net that gcd
-does not have (``markers_bad.rpt``), and ``eco_bad_edit`` gives it the top's
-own hand edits (``flow/top/eco_edit.tcl``), whose cells gcd does not have.
+does not have (``markers_bad.rpt``), and ``eco_bad_edit`` gives it a hand edit
+(``bad_edit.tcl``) on a cell that gcd does not have.
 Both must stop with their own message.

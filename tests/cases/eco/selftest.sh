@@ -101,11 +101,11 @@ else
   failed=$((failed + 1))
 fi
 
-# The top's hand edits name cells of the routed top: on gcd they find none,
-# and the stage stops before it changes anything
-echo "selftest: ECO with the top's hand edits on gcd"
+# A hand edit on a cell that gcd does not have stops the stage before it
+# changes anything
+echo "selftest: ECO with a hand edit on a missing cell"
 mkdir -p "$build/eco_bad_edit"
-if ECO_EDIT=flow/top/eco_edit.tcl TOP_BUILD=$build/eco_bad_edit ECO_INPUT=$routed \
+if ECO_EDIT=$cases/bad_edit.tcl TOP_BUILD=$build/eco_bad_edit ECO_INPUT=$routed \
    ECO_OUTPUT=$build/eco_bad_edit/eco.odb ECO_TIMING=$cases/block_timing.tcl ECO_SDC=$cases/gcd.sdc \
    ECO_HOLD_MARGIN=70 openroad -no_init -exit -threads 4 flow/top/eco.tcl > "$build/eco_bad_edit/eco.log" 2>&1; then
   echo "selftest: FAIL ECO went on past an edit on a missing cell"

@@ -45,17 +45,52 @@ early-top: top-early
 # Placement of every level
 flow-place: bank-place tree-place top-place
 
-# Every level to GDS, its whole sign-off run, then the own checks; every step
-# runs and the target fails if any of them failed
-signoff: bank-gds tree-gds bank-views tree-views top-gds
+# Every level to GDS, its whole sign-off run, then the own checks
+# Each level's sign-off run starts as soon as that level and its views are
+# built, so the partitions' runs go beside the top's flow. Their thread
+# counts, with the flows', stay within 15 cores: the bank and tree flows take
+# 7 and 8, then their sign-off runs 3 each beside the top's 8. Every step
+# runs, and the target fails if any of them failed.
+SIGNOFF_JOBS_fdb_bank := 3
+SIGNOFF_JOBS_fdb_tree := 3
+SIGNOFF_JOBS_crinoid_fdb := 8
+SIGNOFF_VERDICTS := build/signoff_verdicts
+SIGNOFF_CHECKS := scan-shift flat-timing check-vt-share four-state check-top
+SIGNOFF_CHECK_ARGS_check-top := TOP_CHECK_ODB=build/crinoid_fdb/final.odb
+
+signoff:
+	@rm -rf $(SIGNOFF_VERDICTS); mkdir -p $(SIGNOFF_VERDICTS)
+	@echo "signoff: started $$(date -u +%FT%TZ)" | tee $(SIGNOFF_VERDICTS)/times.txt
+	@$(MAKE) --no-print-directory -j4 -k $(SIGNOFF_VERDICTS)/crinoid_fdb.verdict || true
+	@for check in $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_ARGS_$$check) > $(SIGNOFF_VERDICTS)/$$check.log 2>&1; \
+	  then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict" > $(SIGNOFF_VERDICTS)/$$check.verdict; \
+	  echo "signoff: $$check $$verdict, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_VERDICTS)/times.txt; \
+	done
+	@echo "signoff: ended $$(date -u +%FT%TZ)" | tee -a $(SIGNOFF_VERDICTS)/times.txt
 	@failed=""; \
-	for level in fdb_bank fdb_tree crinoid_fdb; do \
-	  signoff run signoff/$$level.toml -j 8 || failed="$$failed $$level"; \
-	done; \
-	for check in scan-shift flat-timing check-vt-share four-state check-top; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for level in fdb_bank fdb_tree crinoid_fdb $(SIGNOFF_CHECKS); do \
+	  [ "$$(cat $(SIGNOFF_VERDICTS)/$$level.verdict 2>/dev/null)" = PASS ] || failed="$$failed $$level"; \
 	done; \
 	echo "signoff: failed:$${failed:- none}"; [ -z "$$failed" ]
+
+# One level's sign-off run, with the times of its build and its run
+define signoff_level
+$(SIGNOFF_VERDICTS)/$(1).verdict: $(2)
+	@echo "signoff: $(1) built $$$$(date -u +%FT%TZ)" | tee -a $(SIGNOFF_VERDICTS)/times.txt
+	@start=$$$$(date +%s); \
+	if signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) > $(SIGNOFF_VERDICTS)/$(1).log 2>&1; \
+	then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$$$verdict" > $$@; \
+	grep -h "^SIGNOFF" $(SIGNOFF_VERDICTS)/$(1).log | tee -a $(SIGNOFF_VERDICTS)/times.txt; \
+	echo "signoff: $(1) sign-off run $$$$verdict, $$$$(( $$$$(date +%s) - start )) s" | tee -a $(SIGNOFF_VERDICTS)/times.txt
+endef
+$(eval $(call signoff_level,fdb_bank,build/fdb_bank/6_final.gds build/fdb_bank/fdb_bank.lef))
+$(eval $(call signoff_level,fdb_tree,build/fdb_tree/6_final.gds build/fdb_tree/fdb_tree.lef))
+$(eval $(call signoff_level,crinoid_fdb,build/crinoid_fdb/final.gds build/crinoid_fdb/synth.v \
+  $(SIGNOFF_VERDICTS)/fdb_bank.verdict $(SIGNOFF_VERDICTS)/fdb_tree.verdict))
 
 include flow/partitions.mk
 include flow/top.mk

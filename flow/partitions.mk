@@ -60,7 +60,8 @@ tree-views: build/fdb_tree/fdb_tree.lef
 # Stamps
 # A stamp holds the sha256 of a stage's input files and settings, and is
 # rewritten only when they change, so a stage reruns on content, never on
-# dates. Thread counts are left out because they change no result.
+# dates. Thread counts are left out, so a stage run at another count is not
+# redone, although its placement and routes can then differ.
 define write_stamp
 	@mkdir -p $(@D)
 	@{ cd $(FDB_ROOT) && sha256sum $(patsubst $(FDB_ROOT)/%,%,$(abspath $(1))); echo "$(2)"; } > $@.new
@@ -149,13 +150,16 @@ build/fdb_%/6_final.gds: build/fdb_%/6_final.gds.sha256
 
 # Views for the top
 # The abstract and the netlist come from one session, and the Liberty and
-# SPEF of each corner from a session of their own.
+# SPEF of each corner from a session of their own. Every file is a target of
+# the one rule, so that make -j waits for all of them.
 define partition_views
 .PRECIOUS: build/fdb_$(1)/views.sha256
 build/fdb_$(1)/views.sha256: build/fdb_$(1)/6_final.odb FORCE
 	$$(call write_stamp,$$< flow/common/partition.tcl flow/common/abstract.tcl flow/common/views.tcl constraints/fdb_$(1).sdc)
 
-build/fdb_$(1)/fdb_$(1).lef: build/fdb_$(1)/views.sha256
+PARTITION_VIEWS_$(1) := $$(foreach corner,slow fast typical,build/fdb_$(1)/fdb_$(1)_$$(corner).lib build/fdb_$(1)/fdb_$(1)_$$(corner).spef)
+.PRECIOUS: build/fdb_$(1)/fdb_$(1).lef build/fdb_$(1)/fdb_$(1)_final.v $$(PARTITION_VIEWS_$(1))
+build/fdb_$(1)/fdb_$(1).lef build/fdb_$(1)/fdb_$(1)_final.v $$(PARTITION_VIEWS_$(1)) &: build/fdb_$(1)/views.sha256
 	@echo "fdb_$(1): views"
 	PARTITION=$(1) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_EXE) -threads $(THREADS_$(1)) -no_init -no_splash -exit \
 	  -log build/fdb_$(1)/logs/abstract.log flow/common/abstract.tcl

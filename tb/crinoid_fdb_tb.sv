@@ -1569,6 +1569,15 @@ module crinoid_fdb_tb;
     bank_delete(key, flag);
     late_keys.push_back(key);
 
+    // Refuse a move at a static entry of every bank
+    note("refused moves in every bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      key = new_key(claim_empty_slot(bank), service);
+      bank_add(key, {1'b1, bridges[0]}, 1'b1, flag, way);
+      push_learn(key, {1'b0, 10'd5});
+    end
+    send_directed();
+
     // Add into a full set
     note("add into a full set");
     for (int i = 0; i < customers.ways; i++) begin
@@ -1639,6 +1648,13 @@ module crinoid_fdb_tb;
     expect_outcome(1'b1, REG_CMD, {28'd0, OP_BANK_DELETE}, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, RESP_ERROR,
                    "CMD written during BANK_READ");
     wait_idle(OP_BANK_READ, "BANK_READ");
+
+    // Rewrite CMD_ADDR while a BANK_READ waits, which must keep its way
+    note("CMD_ADDR written during a bank command");
+    reg_write(REG_CMD, {28'd0, OP_BANK_READ});
+    reg_write(REG_CMD_ADDR, {19'd0, 3'd5, 8'd0, 2'(only_bank)});
+    wait_idle(OP_BANK_READ, "BANK_READ");
+    expect_read(REG_CMD, {28'd0, OP_BANK_READ}, 32'h0000_007F, "CMD after CMD_ADDR was written during BANK_READ");
     random_knobs();
     drain();
     check_way(key_bank(present), key_set(present), model_way(present), data);

@@ -7,8 +7,9 @@ R10 come from the review of the first plan, R11 to R14 from a second reading
 of it, R15 from a failing testbench run on the first RTL, R16 from the
 reading of the register stations added after the first routed top, R17
 to R22 from the review of the first routed top and its sign-off run, R23
-from the reading of the command engine's issue station, and R24 from two
-readings of the access copies. The fix of each is in the specification or the interface
+from the reading of the command engine's issue station, R24 from two
+readings of the access copies, and R25 from two readings of the queue
+reads. The fix of each is in the specification or the interface
 document, and the last column names the testbench run (``+test=NAME``), model
 or flow run that covers it.
 
@@ -266,3 +267,33 @@ or flow run that covers it.
        four-state reset on the new RTL; placement of crinoid_fdb 26 (setup
        +0.5 ps at SS, TNS 0) and its global route (-7.7 ps), where the
        access paths left the worst list
+   * - R25
+     - A rebuild of release 1.1 from a clean checkout left three families of
+       queue reads into port registers within 15 ps at SS: the output
+       buffer's read pointer into ``res_data`` (+8.3 ps), ``res_ready``
+       through the pop into ``res_data`` (+10.1 ps, -0.6 ps flat) and the
+       request issue queues' read pointer into ``req_src`` and ``req_op``
+       (+11.9 ps). The encoded read pointer was decoded ahead of the 19- and
+       8-entry read muxes, the count's adder sat after ``push`` and ``pop``,
+       and the placer pulled ``res_ready``'s gates and the delivered-result
+       register away from its pin. Two readings of the change found no
+       functional difference. The first found that kept wires meant to hold
+       the count's and the port load's structure were undone by synthesis,
+       and they were dropped. The second found that no bench pops an empty
+       queue, so the reset value of ``count_down`` is reached by no
+       simulation. An equivalence simulation of the output buffer and the
+       request issue against the previous RTL, with random results,
+       ``res_ready``, resets and ``scan_en``, gave no mismatch in 4.5
+       million cycles each, with and without the credit limit, and broken
+       copies of the rotate and the count were all caught. A formal check
+       of the queue alone at a width of 2 proved the count and the head
+       equal to the previous RTL's at both depths; at full width it did not
+       finish.
+     - moderate
+     - The read pointer is one-hot, and ``count_up`` and ``count_down`` hold
+       the count's neighbours, so ``push`` and ``pop`` only select among
+       registers (the specification's Egress description). The placement
+       stage holds ``res_ready``'s first gates and the registers that they
+       drive at its pin, and the ECO stage has no hand edits.
+     - bench (16 items), four-state reset and lint on the new RTL; global
+       route of crinoid_fdb 29 (``runs/top_route_8.rst``)

@@ -111,12 +111,13 @@ by the tree and the rest placed again around it). Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | every level from a clean checkout to GDS, each level's whole sign-off run as soon as it is built, then the own checks; verdicts and times in `build/signoff_verdicts/` |
 | `make bench`, `make coverage` | the testbench runs, or their coverage, through `signoff` |
 | `make model` | the two Murphi models (outside CI) |
 | `make bank-gds`, `tree-gds`, `bank-views`, `tree-views` | a partition to GDS, and its LEF and per-corner Liberty |
 | `make bank-signoff`, `tree-signoff`, `top-signoff` | a whole sign-off run of a level |
 | `make top-gds` | the top on the routed partitions' views, to GDS |
-| `make top-eco` | the timing ECO stage on the routed top, with the hand edits of `flow/top/eco_edit.tcl`, which the final stage reads (`make eco-selftest` runs it on a routed test design) |
+| `make top-eco` | the timing ECO stage on the routed top, which the final stage reads (`make eco-selftest` runs it on a routed test design) |
 | `make handoff` | the hand-off views of every level, read back by their tools, into `build/handoff` |
 | `make handshake-sweep` | the register handshake under `hresetn` at many clock phases |
 | `make top-picture-final` | the routed layout picture |

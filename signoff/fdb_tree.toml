@@ -41,3 +41,9 @@ model = ["model/sram/fakeram_256x128.sv"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gates take scan_en as their test enable and its reset arrives synchronized from the top, so test_mode has no load inside; the port is kept so that every partition has the same test interface"
+
+# The tree's own bench sees what the top leaves unconnected or never drives
+[[extra_bench]]
+top = "fdb_tree_tb"
+files = ["tests/fdb_tree_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

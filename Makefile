@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci bench mutants coverage early early-bank early-tree early-top \
-        four-state handshake-sweep handshake-sweep-selftest checks flow-place signoff clean
+        four-state handshake-sweep handshake-sweep-selftest fres-valid-cone fres-valid-cone-selftest checks flow-place signoff clean
 
 all: flow-place
 
@@ -30,6 +30,23 @@ handshake-sweep:
 
 handshake-sweep-selftest:
 	bash scripts/handshake_sweep.sh --selftest
+
+# Structural proof that no top output reads the tree's fres_valid
+fres-valid-cone:
+	yosys -q tests/fres_valid_cone.ys
+	@echo "fres-valid-cone: PASS, no output of crinoid_fdb is in the fan-out of u_tree.fres_valid_q"
+
+# Run the same search from a register that the top reads, which must fail
+fres-valid-cone-selftest:
+	@mkdir -p build/fres_valid_cone
+	sed 's/w:u_tree\.fres_valid_q/w:u_tree.fres_svc_valid_q/' tests/fres_valid_cone.ys > build/fres_valid_cone/bad.ys
+	@if yosys -q build/fres_valid_cone/bad.ys > build/fres_valid_cone/bad.log 2>&1; then \
+	  echo "fres-valid-cone-selftest: FAIL, the search passed on a register that reaches res_data"; exit 1; \
+	elif grep -q "Assertion failed" build/fres_valid_cone/bad.log; then \
+	  echo "fres-valid-cone-selftest: PASS, the search fails on a register that reaches an output"; \
+	else \
+	  tail -5 build/fres_valid_cone/bad.log; echo "fres-valid-cone-selftest: FAIL, yosys stopped for another reason"; exit 1; \
+	fi
 
 # Constraints of every level before routing
 early: early-bank early-tree early-top

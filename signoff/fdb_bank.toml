@@ -43,3 +43,10 @@ reason = "scan flops are swapped in and stitched after synthesis; the RTL ties s
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gates take scan_en as their test enable and its reset arrives synchronized from the top, so test_mode has no load inside; the port is kept so that every partition has the same test interface"
+
+# The top passes an AGED event of count 0 unseen, since its counter adds 0, so
+# the bank's own events are checked at its ports.
+[[extra_bench]]
+top = "fdb_bank_events_tb"
+files = ["tests/fdb_bank_events_tb.sv"]
+plusargs = ["+test=events"]

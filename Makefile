@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci bench mutants coverage early early-bank early-tree early-top \
-        four-state handshake-sweep handshake-sweep-selftest fres-valid-cone fres-valid-cone-selftest checks flow-place signoff clean
+        four-state handshake-sweep handshake-sweep-selftest fres-valid-cone fres-valid-cone-selftest bank-spare-bits bank-spare-bits-selftest checks flow-place signoff clean
 
 all: flow-place
 
@@ -46,6 +46,25 @@ fres-valid-cone-selftest:
 	  echo "fres-valid-cone-selftest: PASS, the search fails on a register that reaches an output"; \
 	else \
 	  tail -5 build/fres_valid_cone/bad.log; echo "fres-valid-cone-selftest: FAIL, yosys stopped for another reason"; exit 1; \
+	fi
+
+# Fan-out proof that the bank's spare result bits reach no bank output
+bank-spare-bits:
+	@mkdir -p build/bank_spare_bits
+	yosys -q -l build/bank_spare_bits/proof.log tests/bank_spare_bits.ys
+
+# Start the first cone from a lane bit that rsp_src reads, which must fail
+bank-spare-bits-selftest:
+	@mkdir -p build/bank_spare_bits
+	sed 's/^select -set cone6 w:s6_row?29? %co\*$$/select -set cone6 w:u_decision.found_lane?0? %co*/' \
+	  tests/bank_spare_bits.ys > build/bank_spare_bits/bad.ys
+	@grep -q "set cone6 w:u_decision" build/bank_spare_bits/bad.ys
+	@if yosys -q build/bank_spare_bits/bad.ys > build/bank_spare_bits/bad.log 2>&1; then \
+	  echo "bank-spare-bits-selftest: FAIL, the proof passed on a bit that reaches rsp_src"; exit 1; \
+	elif grep -q "Assertion failed: selection is not empty: @cone6" build/bank_spare_bits/bad.log; then \
+	  echo "bank-spare-bits-selftest: PASS, the proof fails on a bit that reaches an output"; \
+	else \
+	  tail -5 build/bank_spare_bits/bad.log; echo "bank-spare-bits-selftest: FAIL, yosys stopped for another reason"; exit 1; \
 	fi
 
 # Constraints of every level before routing

@@ -33,6 +33,10 @@ lane_function() {
   step function four_state bash scripts/four_state.sh
   step function handshake_sweep bash scripts/handshake_sweep.sh
   step function handshake_sweep_selftest bash scripts/handshake_sweep.sh --selftest
+  step function bank_bench signoff run signoff/fdb_bank.toml -j 2 --only design,bench --out build/ci/bank_bench_run
+  step function tree_bench signoff run signoff/fdb_tree.toml -j 2 --only design,bench --out build/ci/tree_bench_run
+  step function fres_valid_cone make fres-valid-cone
+  step function fres_valid_cone_selftest make fres-valid-cone-selftest
 }
 
 lane_partitions() {
@@ -41,6 +45,8 @@ lane_partitions() {
   step partitions bank_early signoff run signoff/fdb_bank.toml --early build/fdb_bank/3_3_place.odb
   step partitions tree_place make tree-place
   step partitions tree_early signoff run signoff/fdb_tree.toml --early build/fdb_tree/3_3_place.odb
+  step partitions bank_spare_bits make bank-spare-bits
+  step partitions bank_spare_bits_selftest make bank-spare-bits-selftest
 }
 
 lane_top() {
@@ -56,7 +62,7 @@ lane_top &
 wait
 
 # A signoff step passes only with a verdict line in its log
-for name in function bank_early tree_early; do
+for name in function bank_bench tree_bench bank_early tree_early; do
   for lane in function partitions; do
     result="build/ci/$lane.result"
     [ -f "$result" ] || continue
@@ -70,7 +76,7 @@ done
 passed=0
 failed=0
 failures=""
-expected="function four_state handshake_sweep handshake_sweep_selftest bank_place bank_targets bank_early tree_place tree_early top_place top_targets top_early"
+expected="function four_state handshake_sweep handshake_sweep_selftest bank_bench tree_bench fres_valid_cone fres_valid_cone_selftest bank_place bank_targets bank_early tree_place tree_early bank_spare_bits bank_spare_bits_selftest top_place top_targets top_early"
 for name in $expected; do
   log="build/ci/$name.log"
   echo "ci: ===== $name ====="

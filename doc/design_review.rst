@@ -8,8 +8,9 @@ of it, R15 from a failing testbench run on the first RTL, R16 from the
 reading of the register stations added after the first routed top, R17
 to R22 from the review of the first routed top and its sign-off run, R23
 from the reading of the command engine's issue station, R24 from two
-readings of the access copies, and R25 from two readings of the queue
-reads. The fix of each is in the specification or the interface
+readings of the access copies, R25 from two readings of the queue
+reads, and R26 from a reading of the bank's event outputs for its own
+testbench. The fix of each is in the specification or the interface
 document, and the last column names the testbench run (``+test=NAME``), model
 or flow run that covers it.
 
@@ -295,5 +296,18 @@ or flow run that covers it.
        registers (the specification's Egress description). The placement
        stage holds ``res_ready``'s first gates and the registers that they
        drive at its pin, and the ECO stage has no hand edits.
-     - bench (16 items), four-state reset and lint on the new RTL; global
-       route of crinoid_fdb 29 (``runs/top_route_8.rst``)
+     - bench (16 items), four-state reset and lint on the new RTL; the
+       clean-checkout run crinoid_fdb 30 (``runs/top_route_8.rst``)
+   * - R26
+     - The interface document said that the bank's ``rsp_hit``, ``rsp_src``,
+       ``evt_code`` and ``evt_data`` keep their last values while their valid
+       is low. The bank loads its port registers on every request that
+       reaches the decision, so a DA lookup after an SW_READ event changes
+       ``evt_code`` and ``evt_data`` with ``evt_valid`` low. By reading, the
+       top reads them only with their valid, so no top output changes.
+     - minor
+     - The document now says that the four fields load with every request
+       and are read only with their valid (Bank partition ports). The RTL
+       is unchanged.
+     - by reading only; the bank events bench (``tests/fdb_bank_events_tb.sv``)
+       judges the fields only while their valid is high

@@ -651,8 +651,9 @@ cycle n+4.
 
 An SA learn that finds its key with the same source sends no event. A refused
 move leaves the hit bit as it was. Bits of ``evt_data`` that a code does not
-name are 0. ``rsp_hit``, ``rsp_src``, ``evt_code`` and ``evt_data`` keep their
-last values while their valid is low. ``req_src``, ``req_static`` and
+name are 0. ``rsp_hit``, ``rsp_src``, ``evt_code`` and ``evt_data`` load with
+every request that reaches the decision, so they can change while their valid
+is low, and the top must read them only with their valid. ``req_src``, ``req_static`` and
 ``req_way`` are ignored by the operations that do not name them. A DA
 lookup uses ``rsp_`` only; every other request uses ``evt_`` only, and no
 operation sends nothing. The top may issue only one request a cycle to a bank,

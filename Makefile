@@ -100,7 +100,10 @@ signoff:
 	@$(MAKE) --no-print-directory -j4 -k $(SIGNOFF_VERDICTS)/crinoid_fdb.verdict || true
 	@for check in $(SIGNOFF_CHECKS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_ARGS_$$check) > $(SIGNOFF_VERDICTS)/$$check.log 2>&1; \
+	  args=""; \
+	  $(foreach check,$(SIGNOFF_CHECKS),if [ $$check = $(check) ]; then args="$(SIGNOFF_CHECK_ARGS_$(check))"; fi; ) \
+	  echo "signoff: make $$check $$args" >> $(SIGNOFF_VERDICTS)/times.txt; \
+	  if $(MAKE) --no-print-directory $$check $$args > $(SIGNOFF_VERDICTS)/$$check.log 2>&1; \
 	  then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict" > $(SIGNOFF_VERDICTS)/$$check.verdict; \
 	  echo "signoff: $$check $$verdict, $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_VERDICTS)/times.txt; \

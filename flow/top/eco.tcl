@@ -290,7 +290,17 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: wires of $dropped touched nets dropped"
-global_route -end_incremental -congestion_report_file $top_build/reports/eco_congestion.rpt
+# Finish the route over any gcells left full, as the global route stage does
+set congestion_report $top_build/reports/eco_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set over 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set over [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "eco: $over gcells over capacity after the incremental route"
 
 proc route_changes {} {
   global top_build

@@ -75,23 +75,21 @@ use_mode func
 lead_through_channel grt_repair
 detailed_placement -max_displacement {2000 400}
 
-# Route the changed nets again, or every net if they don't fit
-# In run 30 the incremental route stopped with one track too many in each of
-# three gcells of the channel between u_bank0 and u_bank2 (GRT-0232), where
-# the stage's first route had fitted every net. A whole route then runs, and
-# what it leaves over is reported for the detailed router.
-if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
-  puts "grt: incremental route stopped: $message"
-  file rename -force $congestion_report $top_build/reports/grt_congestion_incremental.rpt
-  global_route -congestion_iterations 30 -congestion_report_file $congestion_report -allow_congestion -verbose
-  set over 0
-  if {[file exists $congestion_report]} {
-    set report [open $congestion_report]
-    set over [regexp -all {violation type} [read $report]]
-    close $report
-  }
-  puts "grt: every net routed again, $over gcells over capacity"
+# Route the changed nets again
+# In run 30 the incremental route stopped on GRT-0232 with one track too many
+# in each of three gcells of the channel between u_bank0 and u_bank2, although
+# the stage's first route had fitted every net with 15% of the tracks in use.
+# The route now finishes, and the gcells it leaves over are counted for the
+# detailed router, which must clear them.
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set over 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set over [regexp -all {violation type} [read $report]]
+  close $report
 }
+puts "grt: $over gcells over capacity after the incremental route"
 estimate_parasitics -global_routing
 
 global_connect

@@ -299,3 +299,39 @@ the last column.
      - 0 (router), 0 antenna; DRC and LVS pass
      - 463.104 x 289.440 um, 35,047 top cells
      - ``top_route_7.rst``
+   * - crinoid_fdb 29a, trial of an earlier copy of the queue change and the first placement hold
+     - global route (databases not kept)
+     - -2.3 (global route); -21.6 at placement
+     - -
+     - -
+     - 0
+     - -
+     - 463.104 x 289.440 um, 20,066 synthesized cells
+     - ``top_route_8.rst``
+   * - fdb_bank 8 and fdb_tree 8, rebuilt by ``make signoff`` from a clean clone of ``c0a2b19`` (run 30), signed off in run 31 on ``56d022f`` with their extra benches
+     - routed, GDS, views, whole sign-off runs, SIGNOFF PASS (29 checks each, in both runs)
+     - +78.4 and +69.2 (sign-off), equal to runs 7
+     - 0
+     - +4.1 and +10.6 (sign-off)
+     - 0
+     - 0 (router); DRC and LVS pass
+     - unchanged
+     - ``top_route_8.rst``
+   * - crinoid_fdb 30, ``make signoff`` from a clean clone of ``c0a2b19`` (one-hot queue reads, ``res_ready`` held at its pin, no hand edits)
+     - global route stage stopped on GRT-0232 (three gcells one track over)
+     - +14.9 at global route after setup repair; +6.7 after the tree's repair
+     - 0
+     - -58.7 at FF before the global route's hold repair
+     - 3 gcells, 1 track each
+     - -
+     - 463.104 x 289.440 um, 20,290 synthesized cells
+     - ``top_route_8.rst``
+   * - crinoid_fdb 31, ``make signoff`` on ``56d022f`` in run 30's build (incremental routes allowed over full gcells)
+     - routed (0 violations), ECO stage, GDS, whole sign-off run (SIGNOFF FAIL on record alone: 29 passed), partitions' whole runs SIGNOFF PASS
+     - +1.9 (sign-off); -18.0 at global route; -47.0 at the route's own extraction
+     - 0
+     - +6.4 (sign-off)
+     - 7 gcells left by the incremental global route, cleared by the detailed route
+     - 0 (router); DRC and LVS pass
+     - 463.104 x 289.440 um, 33,485 top cells
+     - ``top_route_8.rst``

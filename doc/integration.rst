@@ -10,19 +10,22 @@ are reached through it and need nothing from you. What the block does, and
 every port and register, are given in the Crinoid-FDB specification and the
 Crinoid-FDB interface document.
 
-Both partitions were rebuilt once for the rebudget of their port budgets.
-As fdb_bank 7 and fdb_tree 7 they pass their whole sign-off runs on commit
-``55a3a90`` (SIGNOFF PASS, 29 checks each). The top run crinoid_fdb 26 is
-built on their views, with the RTL of commit ``d898268`` and the flow of
-commit ``da1c747``, and routed to 0 violations. Release 1.1 is crinoid_fdb
-28, which is run 26 after the ECO stage with its hand edits for the input
-``res_ready``. That stage moved four cells, placed 24 new ones in free
-sites and rerouted 77 nets, so the layout tables measured on run 26 hold
-for run 28. The whole sign-off run of run 28 gives SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record), and flat
-timing across the levels passes. Release 1.0 was run 27, the same layout
-through the ECO stage without the edits, which missed setup by 4.3 ps.
-Top sign-off and Open items give the details.
-Every table names the run its figures come from.
+Both partitions were rebuilt once for the rebudget of their port budgets
+(fdb_bank 7 and fdb_tree 7). Release 1.2 is the top run crinoid_fdb 31 on
+fdb_bank 8 and fdb_tree 8, which repeat runs 7 exactly. All three were built
+by ``make signoff``: the partitions and the top up to its timing repair from
+a clean clone of commit ``c0a2b19`` (run 30), and the top from its global
+route onwards from commit ``56d022f`` in the same build folder (run 31),
+since run 30's global route stage stopped. Both partitions pass their whole
+sign-off runs. The top's whole run passes every check but its record check,
+which compares its figures with release 1.1's, so the block is not signed
+off (Open items). The
+outline, partition, pin, keep-out, mesh and chain tables below were measured
+on run 26 and were not measured again on run 31, whose floorplan check on
+its final database gives the same outline, channels and keep-out. The clock, IR, power and top sign-off tables
+still give run 28's figures; run 31's are in the release notes (Release
+1.2) and in the run record. Top sign-off and Open items give the details. Every table names the
+run its figures come from.
 
 .. list-table:: Runs the figures come from
    :header-rows: 1
@@ -42,20 +45,26 @@ Every table names the run its figures come from.
        29 checks on commit ``55a3a90``, with the figures of run 6)
      - fdb_tree rerun for the rebudget, ``runs/table.rst`` and
        ``runs/signoff.csv``
+   * - fdb_bank 8 and fdb_tree 8
+     - The partitions rebuilt by ``make signoff`` from a clean clone of
+       commit ``c0a2b19``, equal to runs 7, and signed off again on commit
+       ``56d022f`` with their own extra benches (SIGNOFF PASS, 29 checks each)
+     - ``runs/top_route_8.rst``
    * - crinoid_fdb 26
      - Top on the views of fdb_bank 7 and fdb_tree 7, routed to 0
        violations, with its final database, GDS and whole sign-off run
        (SIGNOFF FAIL)
      - ``runs/top_route_6.rst``
-   * - crinoid_fdb 27
-     - Run 26 through the ECO stage, with its final database, GDS and whole
-       sign-off run (SIGNOFF OPEN: 28 checks pass, slack open); release 1.0
-     - ``runs/top_route_6.rst``
    * - crinoid_fdb 28
-     - Run 26 through the ECO stage with its hand edits for ``res_ready``,
-       with its final database, GDS, whole sign-off run (SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, faults, record))
-       and flat timing (PASS); release 1.1
+     - Run 26 through the ECO stage with hand edits for ``res_ready``
+       (SIGNOFF PASS); release 1.1
      - ``runs/top_route_7.rst``
+   * - crinoid_fdb 31
+     - Top on the views of fdb_bank 8 and fdb_tree 8, with the queue reads
+       of RTL commit ``8d1d951`` and no hand edits, through the ECO stage to
+       its final database, GDS and whole sign-off run (SIGNOFF FAIL on its record check alone, 29 passed);
+       release 1.2
+     - ``runs/top_route_8.rst``
 
 Outline and placement
 ---------------------
@@ -889,16 +898,18 @@ Its verdict is SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt
      -
      - DRC deck run on 273 of 1,363 windows, 0 markers beyond the stock rules; LVS 0 opens and 0 shorts; 0 router violations
 
-Run 27, the same layout through the ECO stage without the edits, missed
-setup by 4.3 ps at SS on the input ``res_ready`` into the egress's result
-counter. The placer had left that counter's register by the ingress credit
-counter that it feeds, 165 um west of the gate that drives it, and the
-output buffer's pop gates 58 um west of ``res_ready``'s trunk, so the
-pop crossed the same strip out and back. The ECO stage's hand edits move
-the register beside its gate and the pop gates beside the trunk, with the
-logic unchanged (``runs/top_route_7.rst``). The worst ``res_ready`` path
-is now +11.1 ps at SS in the final stage's own extraction, and the worst
-setup path at the top is a register path of the request crossbar.
+Run 27 missed setup by 4.3 ps at SS on the input ``res_ready`` into the
+egress's result counter. The placer had left that counter's register by the
+ingress credit counter that it feeds, 165 um west of the gate that drives
+it, and the output buffer's pop gates 58 um west of ``res_ready``'s trunk.
+Release 1.1 mended that with hand edits in the ECO stage, which named cells
+of one netlist. In release 1.2 the placement stage holds ``res_ready``'s
+first gates and the registers that they drive at its pin, and the queues
+read their head through a one-hot pointer with the count's neighbours in
+registers, so ``push`` and ``pop`` only select (``runs/top_route_8.rst``).
+In run 31 the worst ``res_ready`` path is +12.2 ps at SS, and the worst
+setup path at the top is the access port's captured index into the command
+engine's key gate (+1.9 ps).
 
 The scan shift simulation passes every chain of run 28's final netlists,
 and the floorplan check passes on its final database.
@@ -1100,10 +1111,14 @@ Open items
      - Status
      - Run
    * - Top setup and hold
-     - Closed. Setup and hold met on run 28 (setup +5.1 ps at SS; hold
-       +5.1 ps at FF), after seven attempts that missed (runs 20 to 24, 26
-       and 27). The margins are thin.
-     - crinoid_fdb 28 whole sign-off run
+     - Met with little margin: setup +1.9 ps at SS, hold +6.4 ps at FF on
+       run 31 (release 1.1's run 28: +5.1 and +5.1 ps)
+     - crinoid_fdb 31 whole sign-off run
+   * - Top sign-off record
+     - Open. The record check fails on three figures that the queue change
+       moved (``runs/signoff.csv`` holds release 1.1's); a ``--record`` run
+       of run 31 is next
+     - crinoid_fdb 31 whole sign-off run
    * - Top clock-domain crossings
      - Closed. Passes (7 of 7) with the corrected chain stage.
      - crinoid_fdb 26, 27 and 28 whole sign-off runs
@@ -1116,10 +1131,10 @@ Open items
        SRAM model.
      - crinoid_fdb 28
    * - Timing ECO on the routed top
-     - Closed. The stage runs in the flow with its hand edits, and routed
-       its changes to 0 violations, with 35,796 of the untouched nets
+     - Closed. The stage runs in the flow without hand edits, and in run 31
+       routed its changes to 0 violations, with 34,207 of the untouched nets
        keeping their wires
-     - crinoid_fdb 28
+     - crinoid_fdb 31
    * - Bank hold margin in flat timing
      - +4.1 ps alone and +4.1 ps flat
      - fdb_bank 7, flat timing of crinoid_fdb 28

@@ -1,6 +1,171 @@
 Crinoid-FDB releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the top run crinoid_fdb 31 on the partitions fdb_bank 8 and
+fdb_tree 8, built by ``make signoff``. Both partitions pass their whole sign-off runs.
+The top's whole run passes every check but one: its record check fails,
+because ``runs/signoff.csv`` still holds release 1.1's figures and the
+queue change moved three of them by more than 2%. The design is therefore
+not signed off, and ``signoff/pending`` lists that row. Setup at the top is
++1.9 ps at SS and hold +6.4 ps at FF.
+
+Commit
+~~~~~~
+
+Release 1.2 is the commit tagged ``v1.2``. ``make signoff`` ran from a clean
+clone of commit ``c0a2b19`` (run 30), whose top stopped in its global route
+stage on GRT-0232, and then on commit ``56d022f`` in the same build folder
+(run 31), which finishes that stage's incremental route over the three full
+gcells and passes check-top the final database. Run 31 rebuilt only what
+those changes reach: the top from its global route onwards, every sign-off
+run and every own check. The partitions, their views and the top through
+its timing repair are run 30's, whose inputs are the same in both commits.
+Later commits change only tests, proofs and documents. The changes since
+release 1.1:
+
+- The queues of the egress and the request issue read their head through a
+  one-hot pointer, and their count's neighbours are registers (RTL commit
+  ``8d1d951``, review row R25).
+- The placement stage holds ``res_ready``'s first gates and the register
+  they drive at its pin (commit ``22a88da``).
+- The ECO stage has no hand edits (commit ``91350fd``).
+- Every view file of a partition is a target of its rule, and
+  ``make signoff`` signs each level off as soon as it is built (commit
+  ``e657fa7``).
+- The testbench covers refused moves in every bank and CMD_ADDR written
+  during a command. The bank and the tree have their own extra benches, and
+  two fan-out proofs settle three mutants that no test can reach
+  (``runs/bank_mutants_1.rst``, ``runs/tree_mutants_1.rst``).
+- The interface document says that the bank's ``rsp_`` and ``evt_`` fields
+  are read only with their valid (review row R26).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - fdb_bank
+     - whole run on fdb_bank 8 in run 31, commit ``56d022f``
+     - SIGNOFF PASS, 29 checks (also in run 30, commit ``c0a2b19``)
+   * - fdb_tree
+     - whole run on fdb_tree 8 in run 31, commit ``56d022f``
+     - SIGNOFF PASS, 29 checks (also in run 30, commit ``c0a2b19``)
+   * - crinoid_fdb
+     - whole run on run 31, commit ``56d022f``
+     - SIGNOFF FAIL (29 passed; failed: record; not applicable: frozen,
+       antenna, rebuilt, faults)
+
+The record check compares the run's main figures with ``runs/signoff.csv``
+within 2%. It failed on synthesized cells (20,285 against 22,069), wire
+length (387,887 against 373,040 um) and excepted endpoints (2,567 against
+2,419). Timing, electrical, clocks, IR, power, DRC, LVS, routing,
+crossings, equivalence, gate simulation, coverage and mutants pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of run 31
+     - Value
+   * - Setup at SS, ``func``
+     - +1.9 ps (``u_ctrl.u_access.data_index[4]`` into
+       ``u_ctrl.u_cmd.u_key_low_gate``'s enable)
+   * - Hold at FF
+     - +6.4 ps (``u_req_xbar.g_bank[2].u_issue.req_key[21]``)
+   * - Worst slew
+     - 316.6 ps at SS, 0 pins over 320
+   * - Port-register skew, ``clk``, SS / TT / FF
+     - 41.4 / 43.3 / 44.2 ps, 0 of 329 over 50
+   * - Clock-pin slew at TT
+     - 52.7 ps
+   * - IR, VDD / VSS
+     - 1.65% / 1.91%
+   * - Power at TT, workload
+     - 253.5 mW
+   * - Placed cells at the top
+     - 33,485
+   * - DRC, LVS, routing
+     - pass (deck on 273 of 1,363 windows), pass, 0 violations
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in run 31
+   * - ``make scan-shift``
+     - PASS: all 13 chains shift (bank 4, tree 4, top 5)
+   * - ``make check-top`` on the final database
+     - PASS: outline 463.104 x 289.440 um on the grid, keep-out, channels,
+       pins, layers, chains with 263 lock-up latches
+   * - ``make four-state``
+     - PASS
+   * - ``make flat-timing``
+     - PASS: setup +0.8 ps at SS in ``func`` (``res_ready`` into
+       ``u_egress.u_out_buffer.res_data[90]``), hold +4.1 ps at FF, the
+       banks' ``reset_n`` +15.7 ps, ``shift`` met. It rests on a
+       typical-only SRAM model
+   * - ``make check-vt-share``
+     - PASS: SLVT is 6.2% of 143,096 cells (at most 28%)
+   * - ``make handoff``
+     - PASS: 35 files (711 MB) in ``build/handoff`` in 470 s, from run 31's build, every view read back by its tool
+   * - ``make eco-selftest``
+     - PASS, 7 of 7, with the ECO stage of ``56d022f``
+
+Times
+~~~~~
+
+The phases are given in the README. Run 30 took 1 h 26 min to the start of
+the top's global route stage, which stopped 31 minutes later. Run 31 took
+3 h 2 min from the start of that stage to the end of its own checks.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Record of the top's figures
+     - record check failed on three figures
+     - ``runs/signoff.csv`` holds release 1.1's figures; a ``--record``
+       run of run 31 has not been made yet
+   * - Setup margin at the top
+     - +1.9 ps at SS, against an aim of +15 ps
+     - the access port's captured index crosses the die into the command
+       engine; the queue families lose 150 to 170 ps to hold buffers on
+       shared branches (``runs/top_route_8.rst``)
+   * - Clean-checkout run
+     - run 31 is ``make signoff`` of ``56d022f`` in run 30's build
+     - run 30's top stopped in its global route stage, and a second clean
+       run has not been made yet
+   * - SRAM timing and power
+     - every SRAM figure
+     - a typical-only model derated by 10%, so those figures are estimates
+   * - Mutants at a release
+     - bank 6 and 27 survive; bank 103 and tree 105 and 106 are caught only
+       by the partitions' extra benches
+     - 6 and 27 are proved by fan-out to change no bank output, 105 to change
+       no top output; 106 has an argument by reading only
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- A ``--record`` or ``--release`` run of the top for release 1.2.
+- A single clean-checkout ``make signoff`` of the release commit.
+- A CI dry run of the commits after ``1cab2fd``.
+- The DRC deck ran on the 273 windows that the sign-off command draws.
+
 Release 1.1
 -----------
 

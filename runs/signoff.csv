@@ -1,19 +1,19 @@
 name,figure,value
 crinoid_fdb,bench_descriptors_per_kcycle,1000
 crinoid_fdb,bench_latency_cycles,14
-crinoid_fdb,cell_area_um2,5995.57
+crinoid_fdb,cell_area_um2,5877.31
 crinoid_fdb,core_area_um2,133635
 crinoid_fdb,die_area_um2,134041
-crinoid_fdb,excepted_endpoints,2419
+crinoid_fdb,excepted_endpoints,2567
 crinoid_fdb,exceptions,12
-crinoid_fdb,hold_slack_ns,0.005144
+crinoid_fdb,hold_slack_ns,0.006449
 crinoid_fdb,max_delays_ns,13.5
 crinoid_fdb,period_ns,1
-crinoid_fdb,power_mw,257.037
-crinoid_fdb,setup_slack_ns,0.00513
-crinoid_fdb,synth_cells,22069
-crinoid_fdb,timed_endpoints,33828
-crinoid_fdb,wire_length_um,373042
+crinoid_fdb,power_mw,253.51
+crinoid_fdb,setup_slack_ns,0.001931
+crinoid_fdb,synth_cells,20285
+crinoid_fdb,timed_endpoints,34128
+crinoid_fdb,wire_length_um,387887
 fdb_bank,bench_descriptors_per_kcycle,1000
 fdb_bank,bench_latency_cycles,14
 fdb_bank,cell_area_um2,3284.31

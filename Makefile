@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci bench mutants coverage early early-bank early-tree early-top \
-        four-state handshake-sweep handshake-sweep-selftest fres-valid-cone fres-valid-cone-selftest bank-spare-bits bank-spare-bits-selftest checks flow-place signoff clean
+        four-state handshake-sweep handshake-sweep-selftest fifo-equiv fifo-equiv-selftest fres-valid-cone fres-valid-cone-selftest bank-spare-bits bank-spare-bits-selftest checks flow-place signoff clean
 
 all: flow-place
 
@@ -30,6 +30,14 @@ handshake-sweep:
 
 handshake-sweep-selftest:
 	bash scripts/handshake_sweep.sh --selftest
+
+# New FIFO against its previous RTL, cycle by cycle
+fifo-equiv:
+	bash scripts/fifo_equiv.sh
+
+# Run the same bench on broken copies of the FIFO, which must fail
+fifo-equiv-selftest:
+	bash scripts/fifo_equiv.sh --selftest
 
 # Structural proof that no top output reads the tree's fres_valid
 fres-valid-cone:

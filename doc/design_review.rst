@@ -297,7 +297,10 @@ or flow run that covers it.
        stage holds ``res_ready``'s first gates and the registers that they
        drive at its pin, and the ECO stage has no hand edits.
      - bench (16 items), four-state reset and lint on the new RTL; the
-       clean-checkout run crinoid_fdb 30 (``runs/top_route_8.rst``)
+       clean-checkout run crinoid_fdb 30 (``runs/top_route_8.rst``); the
+       FIFO equivalence bench (``make fifo-equiv``), which compares the new
+       FIFO with the previous RTL at depths 19, 8, 3, 5 and 12 and pops empty
+       queues, so the reset value of ``count_down`` is now simulated
    * - R26
      - The interface document said that the bank's ``rsp_hit``, ``rsp_src``,
        ``evt_code`` and ``evt_data`` keep their last values while their valid

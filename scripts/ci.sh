@@ -33,6 +33,8 @@ lane_function() {
   step function four_state bash scripts/four_state.sh
   step function handshake_sweep bash scripts/handshake_sweep.sh
   step function handshake_sweep_selftest bash scripts/handshake_sweep.sh --selftest
+  step function fifo_equiv make fifo-equiv
+  step function fifo_equiv_selftest make fifo-equiv-selftest
   step function bank_bench signoff run signoff/fdb_bank.toml -j 2 --only design,bench --out build/ci/bank_bench_run
   step function tree_bench signoff run signoff/fdb_tree.toml -j 2 --only design,bench --out build/ci/tree_bench_run
   step function fres_valid_cone make fres-valid-cone
@@ -76,7 +78,7 @@ done
 passed=0
 failed=0
 failures=""
-expected="function four_state handshake_sweep handshake_sweep_selftest bank_bench tree_bench fres_valid_cone fres_valid_cone_selftest bank_place bank_targets bank_early tree_place tree_early bank_spare_bits bank_spare_bits_selftest top_place top_targets top_early"
+expected="function four_state handshake_sweep handshake_sweep_selftest fifo_equiv fifo_equiv_selftest bank_bench tree_bench fres_valid_cone fres_valid_cone_selftest bank_place bank_targets bank_early tree_place tree_early bank_spare_bits bank_spare_bits_selftest top_place top_targets top_early"
 for name in $expected; do
   log="build/ci/$name.log"
   echo "ci: ===== $name ====="

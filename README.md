@@ -95,7 +95,7 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the testbench, its mutants and coverage, the four-state reset
-simulation, the handshake sweep, each partition's testbench runs with its own
+simulation, the handshake sweep, the FIFO equivalence bench, each partition's testbench runs with its own
 extra bench (`tests/fdb_bank_events_tb.sv`, `tests/fdb_tree_tb.sv`), the
 two fan-out proofs with their self-tests, the bank, tree and top flows
 through placement with their floorplan and scan target checks (the top on
@@ -127,12 +127,13 @@ it). Other targets:
 | `make flat-timing` | flat timing of the routed assembly in both modes at SS and FF |
 | `make check-vt-share` | the SLVT share of all cells |
 | `make four-state` | the four-state reset simulation in Icarus |
+| `make fifo-equiv` | the FIFO against its RTL before the one-hot read pointer (`tests/cases/fifo_equiv/`), cycle by cycle on random traffic with empty pops, full pushes and resets, in Icarus and Verilator |
 | `make bank-spare-bits`, `make fres-valid-cone` | the fan-out proofs that the bank's spare result bits and the tree's `fres_valid` register reach no output (`runs/bank_mutants_1.rst`, `runs/tree_mutants_1.rst`) |
 
 Each own check has a selftest that must see it fail on the bad inputs in
 `tests/cases/` (`make check-top-selftest`, `scan-shift-selftest`,
 `flat-timing-selftest`, `check-vt-share-selftest`, `handoff-selftest`,
-`handshake-sweep-selftest`, `eco-selftest`, `bank-spare-bits-selftest`,
+`handshake-sweep-selftest`, `fifo-equiv-selftest`, `eco-selftest`, `bank-spare-bits-selftest`,
 `fres-valid-cone-selftest`).
 
 Every stage is redone when the content of its inputs changes. Build results go

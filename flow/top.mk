@@ -3,8 +3,6 @@
 TOP_THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 
-TOP_ORFS := $(TOP_BUILD)/orfs
-TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/crinoid_fdb/base
 TOP_RTL := $(sort $(wildcard rtl/top/*.sv rtl/bank/*.sv rtl/tree/*.sv rtl/common/*.sv))
 TOP_PARTITION_RTL := $(sort $(wildcard rtl/bank/*.sv rtl/tree/*.sv rtl/common/*.sv))
 TOP_SDC := constraints/crinoid_fdb.sdc
@@ -31,6 +29,9 @@ TOP_TREE_LEF := $(TOP_BUILD)/abstracts/fdb_tree.lef
 TOP_TREE_LIB_SLOW := $(TOP_BUILD)/abstracts/fdb_tree.lib
 TOP_TREE_LIB_FAST := $(TOP_TREE_LIB_SLOW)
 endif
+# Synthesis works in a folder of the build, one for each kind of view
+TOP_ORFS := $(TOP_BUILD)/orfs
+TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/crinoid_fdb/base
 TOP_VIEWS := $(sort $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST) \
                     $(TOP_TREE_LEF) $(TOP_TREE_LIB_SLOW) $(TOP_TREE_LIB_FAST))
 

@@ -335,3 +335,12 @@ the last column.
      - 0 (router); DRC and LVS pass
      - 463.104 x 289.440 um, 33,485 top cells
      - ``top_route_8.rst``
+   * - crinoid_fdb 31e, run 31's routed database through the ECO stage with hold buffers slimmed and a setup margin of 25 ps (a trial, on 5 threads)
+     - ECO stage, final stage; sign-off checks slack, electrical, clocks and parasitics only (SIGNOFF PARTIAL, 4 passed); flat timing PASS
+     - +4.5 (sign-off); flat +0.0
+     - 0
+     - +6.5 (sign-off)
+     - 0 gcells after the ECO's incremental route
+     - 0 (router); DRC and LVS not run
+     - 463.104 x 289.440 um
+     - ``top_eco_1.rst``

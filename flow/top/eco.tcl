@@ -167,14 +167,69 @@ proc eco_stopped {what message} {
   }
 }
 
+# Slim the hold buffers on paths near setup failure
+# The repair stage sizes hold buffers on estimated wires. Routed, many on the
+# queue reads keep 30 to 55 ps more hold at FF than the margin needs, while
+# each HB4xp67 costs 75 to 90 ps at SS (run 31). Each hold buffer that a path
+# within slim_setup_ps of setup failure passes through takes the fastest
+# buffer that leaves every path through it slim_hold_ps of hold, or keeps its
+# cell. The swaps count as resized cells below.
+set slim_setup_ps [expr {[info exists ::env(ECO_SLIM_SETUP)] ? $::env(ECO_SLIM_SETUP) : 30}]
+set slim_hold_ps [expr {[info exists ::env(ECO_SLIM_HOLD)] ? $::env(ECO_SLIM_HOLD) : 10}]
+set slim_cells {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set slim_candidates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![string match hold* $name] || ![regexp {^(HB[1-4]xp67)_(\S+)$} $master match base flavor]} continue
+  set setup [get_property [get_pins $name/Y] slack_max]
+  if {$setup < $slim_setup_ps} { lappend slim_candidates [list $setup $name $master $base $flavor] }
+}
+set slimmed {}
+foreach candidate [lsort -real -index 0 $slim_candidates] {
+  lassign $candidate setup name master base flavor
+  set buffer [get_cells $name]
+  set output [get_pins $name/Y]
+  foreach faster [lrange $slim_cells 0 [expr {[lsearch -exact $slim_cells $base] - 1}]] {
+    set faster ${faster}_$flavor
+    replace_cell $buffer $faster
+    if {[get_property $output slack_min] >= $slim_hold_ps} {
+      lappend slimmed [format "%s %s>%s setup %.1f>%.1f hold %.1f" $name $master $faster $setup \
+        [get_property $output slack_max] [get_property $output slack_min]]
+      break
+    }
+    replace_cell $buffer $master
+  }
+}
+puts "eco: [llength $slimmed] of [llength $slim_candidates] hold buffers within $slim_setup_ps ps of setup failure slimmed, each keeping $slim_hold_ps ps of hold"
+foreach line $slimmed { puts "eco: slimmed $line" }
+
+# Read the extraction again over the swaps
+# The resizer refuses nets whose cells changed after their parasitics were
+# read (EST-0104), and the wires are still those that were extracted.
+if {$slimmed ne {}} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $top_build/eco_before.spef
+  }
+  foreach name $eco_edited_nets {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  sta::delays_invalid
+  report_top_timing eco_slimmed
+}
+
 # Repair slew and capacitance
 if {[catch repair_design message]} {
   eco_stopped "electrical repair" $message
 }
 
-# Margins in ps over the stage's own extraction, since sign-off extracts and
-# times on its own: setup 10 and hold 5 unless given
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+# Margins in ps over the stage's own timing, setup 25 and hold 5 unless given
+# The repaired nets are timed on estimated wires until they are routed. On
+# run 31 the setup repair reached its margin of 10 ps, and routed, the
+# command engine's key gate path came out at +1.9 ps. With 25 it reached
+# 26 ps with the hold buffers slimmed, and came out at +4.5 ps.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 25}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 puts "eco: margins setup $eco_setup_margin ps, hold $eco_hold_margin ps"
 

@@ -11,23 +11,28 @@ between the unchanged ones, which stay locked. With 80 ps they do not, and
 the stage legalizes again with every cell free, so that some unchanged
 cells move and their nets are routed again.
 
-=================== =======================================================
-Variable            Use
-=================== =======================================================
-``ECO_INPUT``       routed database, ``route.odb`` of the top by default
-``ECO_OUTPUT``      database written, ``eco.odb`` of the top by default
-``ECO_TIMING``      script that reads the views and constraints in place of
-                    the top's, and defines ``use_mode``, ``repair_hold``,
-                    ``report_top_timing`` and ``report_partition_clocks``
-``ECO_EDIT``        script of hand edits, sourced ahead of the repairs; it
-                    lists the nets that it changes in ``eco_edited_nets``,
-                    which the stage then estimates (the top's flow gives
-                    none)
-``ECO_SDC``         constraints that ``block_timing.tcl`` reads
-``ECO_LIBS``        macro views that ``block_timing.tcl`` reads at both
-                    corners
-``ECO_HOLD_MARGIN`` hold margin in ps that ``block_timing.tcl`` repairs to
-=================== =======================================================
+==================== =======================================================
+Variable             Use
+==================== =======================================================
+``ECO_INPUT``        routed database, ``route.odb`` of the top by default
+``ECO_OUTPUT``       database written, ``eco.odb`` of the top by default
+``ECO_TIMING``       script that reads the views and constraints in place of
+                     the top's, and defines ``use_mode``, ``repair_hold``,
+                     ``report_top_timing`` and ``report_partition_clocks``
+``ECO_EDIT``         script of hand edits, sourced ahead of the repairs; it
+                     lists the nets that it changes in ``eco_edited_nets``,
+                     which the stage then estimates (the top's flow gives
+                     none)
+``ECO_SDC``          constraints that ``block_timing.tcl`` reads
+``ECO_LIBS``         macro views that ``block_timing.tcl`` reads at both
+                     corners
+``ECO_HOLD_MARGIN``  hold margin in ps that ``block_timing.tcl`` repairs to
+``ECO_SETUP_MARGIN`` setup margin in ps of the setup repair, 25 by default
+``ECO_SLIM_SETUP``   setup slack in ps under which a hold buffer is slimmed,
+                     30 by default
+``ECO_SLIM_HOLD``    hold slack in ps that a slimmed buffer must leave on
+                     every path through it, 10 by default
+==================== =======================================================
 
 ``gcd.sdc`` clocks gcd at 1,200 ps, so that the slow corner misses setup by
 only 74 ps and the setup repair changes little. The stage must end with a
@@ -61,3 +66,10 @@ database: ``eco_bad_marker`` gives it a marker report naming a net that gcd
 does not have (``markers_bad.rpt``), and ``eco_bad_edit`` gives it a hand edit
 (``bad_edit.tcl``) on a cell that gcd does not have.
 Both must stop with their own message.
+
+The case ``eco_slim`` runs the stage again on eco's ``eco.odb``, whose hold
+buffers were added for a margin of 70 ps, with every hold buffer a candidate
+for slimming (``ECO_SLIM_SETUP`` of 100,000 ps), ``ECO_SLIM_HOLD`` of 75 ps
+and no hold margin. It passes when buffers are slimmed, each keeps 75 ps of
+hold, at least one needs a hold cell in place of BUFx2, and the routed
+result keeps at least 65 ps of hold at FF (70.4 ps before).

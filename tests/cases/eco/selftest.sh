@@ -76,6 +76,33 @@ else
   failed=$((failed + 1))
 fi
 
+# The hold buffers of the first run are slimmed in a second one, each to the
+# fastest cell that keeps 75 ps of hold on every path through it. At 75 ps
+# some of them need a hold cell, so the bound is seen to bind.
+echo "selftest: ECO eco_slim on the first run's result, every hold buffer a candidate"
+mkdir -p "$build/eco_slim"
+if ECO_DRC_REPORT= TOP_BUILD=$build/eco_slim ECO_INPUT=$build/eco/eco.odb ECO_OUTPUT=$build/eco_slim/eco.odb \
+   ECO_TIMING=$cases/block_timing.tcl ECO_SDC=$cases/gcd.sdc ECO_HOLD_MARGIN=0 ECO_SLIM_SETUP=100000 ECO_SLIM_HOLD=75 \
+   openroad -no_init -exit -threads 4 flow/top/eco.tcl > "$build/eco_slim/eco.log" 2>&1; then
+  grep -E "^eco(_before|_slimmed)?( |:)" "$build/eco_slim/eco.log"
+  log=$build/eco_slim/eco.log
+  slimmed=$(grep -c "^eco: slimmed " "$log")
+  low=$(awk '/^eco: slimmed / && $NF < 75' "$log" | wc -l)
+  graded=$(grep "^eco: slimmed " "$log" | grep -vc ">BUFx2_")
+  hold=$(sed -n 's/^eco fast: .*hold WNS \(-\?[0-9.]*\) ps.*/\1/p' "$log")
+  if [ "$slimmed" -gt 0 ] && [ "$low" -eq 0 ] && [ "$graded" -gt 0 ] && [ -n "$hold" ] && awk "BEGIN { exit !($hold >= 65) }"; then
+    echo "selftest: ECO eco_slim slimmed $slimmed hold buffers, $graded of them to a hold cell, and kept $hold ps of hold at FF, as it should"
+    passed=$((passed + 1))
+  else
+    echo "selftest: FAIL ECO eco_slim slimmed $slimmed hold buffers ($low under 75 ps of hold, $graded to a hold cell), hold at FF ${hold:-not reported} ps"
+    failed=$((failed + 1))
+  fi
+else
+  tail -20 "$build/eco_slim/eco.log"
+  echo "selftest: FAIL ECO eco_slim stopped"
+  failed=$((failed + 1))
+fi
+
 # A net named at a route marker is routed again, and a marker naming no net
 # of the database stops the stage
 ECO_DRC=$cases/markers.rpt run_eco eco_markers 70

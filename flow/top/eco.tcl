@@ -224,13 +224,13 @@ if {[catch repair_design message]} {
   eco_stopped "electrical repair" $message
 }
 
-# Margins in ps over the stage's own timing, setup 35 and hold 5 unless given
+# Margins in ps over the stage's own timing, setup 25 and hold 5 unless given
 # The repaired nets are timed on estimated wires until they are routed, and
-# the command engine's key gate path came out 15 to 21 ps worse routed: with
+# the command engine's key gate path came out 15 to 48 ps worse routed: with
 # a margin of 10 ps, +11.9 became +1.9 ps (run 31) and +11.0 became -4.3 ps
-# (run 32), and with 25, +26.0 became +4.5 ps (run 31e). Flat timing reads
-# the res_ready paths about 10 ps worse than the top does.
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 35}]
+# (run 32); with 25, +26.0 became +4.5 ps (run 31e); with 35, +35.0 became
+# -12.6 ps (run 33), since the larger repair touched and rerouted more nets.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 25}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 puts "eco: margins setup $eco_setup_margin ps, hold $eco_hold_margin ps"
 

@@ -27,7 +27,7 @@ Variable             Use
 ``ECO_LIBS``         macro views that ``block_timing.tcl`` reads at both
                      corners
 ``ECO_HOLD_MARGIN``  hold margin in ps that ``block_timing.tcl`` repairs to
-``ECO_SETUP_MARGIN`` setup margin in ps of the setup repair, 35 by default
+``ECO_SETUP_MARGIN`` setup margin in ps of the setup repair, 25 by default
 ``ECO_SLIM_SETUP``   setup slack in ps under which a hold buffer is slimmed,
                      30 by default
 ``ECO_SLIM_HOLD``    hold slack in ps that a slimmed buffer must leave on

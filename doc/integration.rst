@@ -27,6 +27,12 @@ still give run 28's figures; run 31's are in the release notes (Release
 1.2) and in the run record. Top sign-off and Open items give the details. Every table names the
 run its figures come from.
 
+Since release 1.2, ``make signoff`` from a clean clone of commit
+``bbdf347`` (run 32) rebuilt both partitions exactly and signed them off, and missed
+setup at the top by 4.3 ps at SS after its ECO stage, on the access port's
+captured index into the command engine's key gate. The block is not signed
+off, and Open items and ``runs/top_route_9.rst`` give the details.
+
 .. list-table:: Runs the figures come from
    :header-rows: 1
 
@@ -1111,14 +1117,15 @@ Open items
      - Status
      - Run
    * - Top setup and hold
-     - Met with little margin: setup +1.9 ps at SS, hold +6.4 ps at FF on
-       run 31 (release 1.1's run 28: +5.1 and +5.1 ps)
-     - crinoid_fdb 31 whole sign-off run
+     - Open. Setup -4.3 ps at SS and hold +5.8 ps at FF on run 32, the
+       clean-checkout run of ``bbdf347``; run 31 met at +1.9 and +6.4 ps.
+       The failing path is the access port's captured index into the
+       command engine's key gate, which crosses the die
+     - crinoid_fdb 32 sign-off slack check; crinoid_fdb 31 whole sign-off run
    * - Top sign-off record
-     - Open. The record check fails on three figures that the queue change
-       moved (``runs/signoff.csv`` holds release 1.1's); a ``--record`` run
-       of run 31 is next
-     - crinoid_fdb 31 whole sign-off run
+     - ``runs/signoff.csv`` holds run 31's figures. No whole sign-off run
+       has compared with them yet, since run 32's was stopped
+     - ``--record`` run of run 31 (``--only`` the eight checks that own the figures)
    * - Top clock-domain crossings
      - Closed. Passes (7 of 7) with the corrected chain stage.
      - crinoid_fdb 26, 27 and 28 whole sign-off runs

@@ -1,6 +1,31 @@
 Crinoid-FDB releases
 ====================
 
+Since release 1.2
+-----------------
+
+No release has followed 1.2. The work since then, in ``runs/top_route_9.rst``
+and ``runs/top_eco_1.rst``:
+
+- ``runs/signoff.csv`` holds run 31's top figures, written by a
+  ``--record`` run of run 31 with ``--only`` on the eight checks that own
+  them, and ``signoff/pending`` was emptied (commit ``bbdf347``).
+- ``make signoff`` from a clean clone of ``bbdf347`` (run 32) rebuilt both
+  partitions exactly as runs 7 and 8, and each gave SIGNOFF PASS (29
+  checks). The top's detailed route differed from run 31's, and after its
+  ECO stage the top missed setup at SS by 4.3 ps (the access port's captured
+  index into the command engine's key gate), so ``signoff/pending`` lists
+  that item again. The run was stopped once the top was built, and only the
+  slack, electrical, clocks and parasitics checks ran on it.
+- The ECO stage slims hold buffers on paths near setup failure and repairs
+  setup to 25 ps (commits ``3284787`` and ``596dc8e``). Trial run 31e gave
+  +4.5 ps on run 31's route. A margin of 35 ps gave -12.6 ps on run 32's
+  route (run 33).
+- A FIFO equivalence bench against the queue's earlier RTL pops empty
+  queues and runs in CI (commit ``4afba72``, review row R25).
+- The top's synthesis works in its build folder and no longer in ``/orfs``
+  (commit ``2a5d32d``). Runs 30 to 32 synthesized the top there.
+
 Release 1.2
 -----------
 

@@ -344,3 +344,21 @@ the last column.
      - 0 (router); DRC and LVS not run
      - 463.104 x 289.440 um
      - ``top_eco_1.rst``
+   * - crinoid_fdb 32, ``make signoff`` from a clean clone of ``bbdf347`` (partitions fdb_bank 9 and fdb_tree 9, equal to runs 7 and 8, SIGNOFF PASS)
+     - routed (0 violations), ECO stage, GDS; the whole sign-off run stopped, and slack, electrical, clocks and parasitics run in its place (SIGNOFF FAIL on slack)
+     - -4.3 (sign-off); -41.4 at the route's own extraction
+     - -4.3
+     - +5.8 (sign-off)
+     - 7 gcells left by the incremental global route, cleared by the detailed route
+     - 0 (router); DRC and LVS not run
+     - 463.104 x 289.440 um
+     - ``top_route_9.rst``
+   * - crinoid_fdb 33, ``make signoff`` on ``17158c4`` in a copy of run 32's build (ECO margin 35 ps, hold buffers slimmed)
+     - ECO stage; stopped there
+     - -12.6 at the ECO stage's own extraction
+     - -12.6
+     - +5.5 (ECO stage)
+     - 0 gcells after the ECO's incremental route
+     - 0 (router)
+     - 463.104 x 289.440 um
+     - ``top_route_9.rst``

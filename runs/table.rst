@@ -362,3 +362,12 @@ the last column.
      - 0 (router)
      - 463.104 x 289.440 um
      - ``top_route_9.rst``
+   * - crinoid_fdb 34, ``make signoff`` on ``596dc8e`` in a copy of run 32's build (ECO margin 25 ps, hold buffers slimmed)
+     - ECO stage, GDS; partitions' whole runs SIGNOFF PASS; top slack, electrical, clocks and parasitics pass (whole run unfinished here); flat timing FAIL
+     - +8.2 (sign-off); flat -0.7
+     - 0 (sign-off); flat -0.7
+     - +5.5 (sign-off)
+     - 0 gcells after the ECO's incremental route
+     - 0 (router); DRC and LVS not finished
+     - 463.104 x 289.440 um
+     - ``top_route_9.rst``

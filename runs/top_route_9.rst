@@ -130,9 +130,24 @@ stage slimmed 70 of 78 hold buffers, resized 17 cells (7 up, 10 in Vt), and
 routed 209 touched nets to 0 violations in 1,185 s. At its own extraction
 the top read setup +8.2 ps at SS (the key gate path again, then
 ``res_ready`` into ``res_data[69]`` at +10.5 ps) and hold +5.5 ps at FF.
-Its partitions' and top's whole sign-off runs and the own checks were
-still running when this record was written, so run 34 has no verdict
-here.
+Both partitions' whole sign-off runs gave SIGNOFF PASS again (29 checks
+each). In place of the top's whole run, which was still running when this
+record was written, signoff's slack, electrical, clocks and parasitics
+checks ran on its final database and passed: setup +8.2 ps at SS, hold
++5.5 ps at FF. ``make flat-timing`` on those files and the partitions' then
+failed:
+
+::
+
+   flat_timing: slack FAIL func/slow: setup -0.7 ps (TNS -0.7, 1 endpoints), hold 28.0 ps (TNS 0.0, 0 endpoints)
+
+The failing path is ``res_ready`` into ``u_egress.u_out_buffer.res_data[69]``,
+which the top's own timing reads at +10.5 ps. Flat timing refers the port
+budget to the mean clock arrival of every register, the partitions' own
+included, and reads this family about 10 ps worse than the top does
+(``runs/top_eco_1.rst``). Run 34 therefore has no verdict here, and its
+flat timing fails. Scan shift, the SLVT share, four-state and check-top did
+not run on it.
 
 What this leaves
 ----------------

@@ -35,18 +35,18 @@ SS and hold +6.5 ps at FF, and lifted the output buffer's read family from
 The key gate path, however, reads 10 to 48 ps better at the ECO's repair
 than once its nets are routed, and with a margin of 35 ps it came out at
 -12.6 ps on run 32's route (run 33). Run 34, `make signoff` on `596dc8e`
-in a copy of run 32's build, read setup +8.2 ps at SS and hold +5.5 ps at
-FF at its ECO stage's own extraction. Its whole sign-off runs had not
-finished when this was written, so it has no verdict here. Even a pass
-there would not meet the aim of +15 ps, and would come from a build that
-was restarted at the ECO stage, not from one clean checkout. The fix at
-the cause is a
+in a copy of run 32's build, passed signoff's slack check at +8.2 ps of
+setup and +5.5 ps of hold, but flat timing failed by 0.7 ps on `res_ready`
+into `res_data[69]`, which flat timing reads about 10 ps worse than the top
+does. Its whole top sign-off run had not finished at this commit. The fix
+at the cause of the key gate path is a
 placement of the access port's data registers next to the command engine,
 whose capture from the AHB side keeps 522 ps to spare.
 
-Flat timing, scan shift, the SLVT share, four-state and the floorplan
-checks last ran on run 31 and passed there (flat setup +0.8 ps, hold
-+4.1 ps). On trial run 31e flat timing passed at +0.0 ps.
+Scan shift, the SLVT share, four-state and the floorplan checks last ran
+on run 31 and passed there. Flat timing passed on run 31 (+0.8 ps) and on
+trial run 31e (+0.0 ps), and failed on run 34 (-0.7 ps). Both flat-timing
+and the top's setup miss of run 32 stand in `signoff/pending`.
 
 The RTL is frozen as of commit `ce51795`, with four changes since: the read
 stations (`fe0ffad`), the command issue station (`5f97500`), the access

@@ -94,7 +94,8 @@ flow-place: bank-place tree-place top-place
 # built, so the partitions' runs go beside the top's flow. Their thread
 # counts, with the flows', stay within 15 cores: the bank and tree flows take
 # 7 and 8, then their sign-off runs 3 each beside the top's 8. Every step
-# runs, and the target fails if any of them failed.
+# runs, and the target fails unless every level's verdict is PASS and every
+# own check passed.
 SIGNOFF_JOBS_fdb_bank := 3
 SIGNOFF_JOBS_fdb_tree := 3
 SIGNOFF_JOBS_crinoid_fdb := 8
@@ -119,20 +120,28 @@ signoff:
 	@echo "signoff: ended $$(date -u +%FT%TZ)" | tee -a $(SIGNOFF_VERDICTS)/times.txt
 	@failed=""; \
 	for level in fdb_bank fdb_tree crinoid_fdb $(SIGNOFF_CHECKS); do \
-	  [ "$$(cat $(SIGNOFF_VERDICTS)/$$level.verdict 2>/dev/null)" = PASS ] || failed="$$failed $$level"; \
+	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$level.verdict 2>/dev/null || true); \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$level ($${verdict:-no verdict})"; \
 	done; \
 	echo "signoff: failed:$${failed:- none}"; [ -z "$$failed" ]
 
 # One level's sign-off run, with the times of its build and its run
+# The verdict is the word of the run's own SIGNOFF line: signoff exits 0 on
+# OPEN and PARTIAL as well as on PASS, so its exit status is not the verdict.
+# A run that prints no SIGNOFF line, or whose exit status disagrees with a
+# PASS line, records FAIL.
 define signoff_level
 $(SIGNOFF_VERDICTS)/$(1).verdict: $(2)
 	@echo "signoff: $(1) built $$$$(date -u +%FT%TZ)" | tee -a $(SIGNOFF_VERDICTS)/times.txt
 	@start=$$$$(date +%s); \
-	if signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) > $(SIGNOFF_VERDICTS)/$(1).log 2>&1; \
-	then verdict=PASS; else verdict=FAIL; fi; \
+	status=0; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS_$(1)) > $(SIGNOFF_VERDICTS)/$(1).log 2>&1 || status=$$$$?; \
+	line=$$$$(grep -E "^SIGNOFF [A-Z]+ " $(SIGNOFF_VERDICTS)/$(1).log | tail -1 || true); \
+	verdict=$$$$(echo "$$$$line" | awk '{print $$$$2}'); \
+	if [ -z "$$$$line" ]; then line="no SIGNOFF line (exit $$$$status)"; verdict=FAIL; fi; \
+	if [ "$$$$verdict" = PASS ] && [ $$$$status -ne 0 ]; then verdict=FAIL; fi; \
 	echo "$$$$verdict" > $$@; \
-	grep -h "^SIGNOFF" $(SIGNOFF_VERDICTS)/$(1).log | tee -a $(SIGNOFF_VERDICTS)/times.txt; \
-	echo "signoff: $(1) sign-off run $$$$verdict, $$$$(( $$$$(date +%s) - start )) s" | tee -a $(SIGNOFF_VERDICTS)/times.txt
+	echo "signoff: $(1) sign-off run: $$$$line" | tee -a $(SIGNOFF_VERDICTS)/times.txt; \
+	echo "signoff: $(1) sign-off run recorded $$$$verdict (exit $$$$status), $$$$(( $$$$(date +%s) - start )) s" | tee -a $(SIGNOFF_VERDICTS)/times.txt
 endef
 $(eval $(call signoff_level,fdb_bank,build/fdb_bank/6_final.gds build/fdb_bank/fdb_bank.lef))
 $(eval $(call signoff_level,fdb_tree,build/fdb_tree/6_final.gds build/fdb_tree/fdb_tree.lef))

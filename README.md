@@ -117,11 +117,11 @@ rest placed again around it). Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS, each level's whole sign-off run as soon as it is built, then the own checks; verdicts and times in `build/signoff_verdicts/` |
+| `make signoff` | every level from a clean checkout to GDS, each level's whole sign-off run as soon as it is built, then the own checks; verdicts and times in `build/signoff_verdicts/` (see below) |
 | `make bench`, `make coverage` | the testbench runs, or their coverage, through `signoff` |
 | `make model` | the two Murphi models (outside CI) |
 | `make bank-gds`, `tree-gds`, `bank-views`, `tree-views` | a partition to GDS, and its LEF and per-corner Liberty |
-| `make bank-signoff`, `tree-signoff`, `top-signoff` | a whole sign-off run of a level |
+| `make bank-signoff`, `tree-signoff`, `top-signoff` | a whole sign-off run of a level; the target exits as `signoff` does, 0 on OPEN and PARTIAL too, so its SIGNOFF line is the verdict |
 | `make top-gds` | the top on the routed partitions' views, to GDS |
 | `make top-eco` | the timing ECO stage on the routed top, which the final stage reads (`make eco-selftest` runs it on a routed test design) |
 | `make handoff` | the hand-off views of every level, read back by their tools, into `build/handoff` |
@@ -135,6 +135,17 @@ rest placed again around it). Other targets:
 | `make four-state` | the four-state reset simulation in Icarus |
 | `make fifo-equiv` | the FIFO against its RTL before the one-hot read pointer (`tests/cases/fifo_equiv/`), cycle by cycle on random traffic with empty pops, full pushes and resets, in Icarus and Verilator |
 | `make bank-spare-bits`, `make fres-valid-cone` | the fan-out proofs that the bank's spare result bits and the tree's `fres_valid` register reach no output (`runs/bank_mutants_1.rst`, `runs/tree_mutants_1.rst`) |
+
+`make signoff` records in `build/signoff_verdicts/LEVEL.verdict` the word
+of each level's SIGNOFF line (PASS, OPEN, PARTIAL, FAIL or ERROR), and
+FAIL when the run prints no SIGNOFF line or exits non-zero after a PASS
+line; `times.txt` gives each level's SIGNOFF line beside the verdict
+recorded for it and its exit status. Each own check records PASS when its
+target exits 0 and FAIL otherwise. The target ends with `signoff: failed:`
+and the levels and checks that are not PASS, each with its verdict, and it
+exits non-zero unless every level is PASS and every own check passed: a
+level whose failures all stand in `signoff/pending` ends SIGNOFF OPEN and
+fails `make signoff`.
 
 Each own check has a selftest that must see it fail on the bad inputs in
 `tests/cases/` (`make check-top-selftest`, `scan-shift-selftest`,

@@ -261,7 +261,8 @@ Flow control
 ``desc_ready`` is high when the core is out of reset and initialized, an
 admission credit is free, no low-priority queue is near full, and no ingress
 bubble is being inserted. The pool has 20 credits. A credit is taken at the
-``desc_`` handshake and returned at the ``res_`` handshake, and the output
+``desc_`` handshake and returned in the cycle after the ``res_`` handshake,
+so it can be taken again from the second cycle after it, and the output
 buffer holds 20 results, so ``res_ready`` low never loses a result. With
 ``res_ready`` high, ``res_valid`` rises exactly 14 cycles after the handshake
 of its descriptor, and a descriptor can be accepted in every cycle.
@@ -273,7 +274,8 @@ served. With at most one DA lookup a clock and uniformly hashed keys, bubbles
 are rare.
 
 A result is held on ``res_data`` with ``res_valid`` high until ``res_ready``
-is high in the same cycle.
+is high in the same cycle. ``desc_valid`` and ``desc_data`` may change in any
+cycle in which ``desc_ready`` is low.
 
 AHB-Lite registers
 ------------------
@@ -287,7 +289,7 @@ Registers at or above 0x100 are held in the ``clk`` domain. An access to one
 crosses through one request and acknowledge handshake, and its data phase is
 extended until the acknowledge has returned (about 6 ``hclk`` cycles). While
 ``STATUS.CLK_READY`` is 0 such an access gets the ERROR response and a pending
-one is withdrawn with ERROR.
+one is withdrawn with ERROR. ID and STATUS answer after one wait state.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -360,7 +362,8 @@ one is withdrawn with ERROR.
      - clk
      - Snapshot of counter i
 
-A write to CMD while ``CMD.BUSY`` is 1 gets the ERROR response and is ignored.
+A write to CMD while ``CMD.BUSY`` is 1, whatever its OP, gets the ERROR
+response and is ignored.
 Every register resets to 0 except ID and STATUS.CLK_READY, and the clk-domain
 registers are reset by ``rst_n`` alone. A write to a read-only register gets
 OKAY and changes nothing, and CNT_SNAP reads 0. An address whose bits 1:0 are
@@ -378,7 +381,8 @@ synchronized CLK_READY is 0, so it reads 1 after power-up, and a write of 1
 clears it only once CLK_READY is 1. ``hresetn`` clears it.
 
 With CTRL.AGE_EN set, an aging step is due every AGE_INTERVAL clocks (0 acts
-as 1), counted from the CTRL write. At most one step waits for its queue, and
+as 1), counted from the CTRL write. A CTRL write restarts the interval, and
+only ``rst_n`` clears ``s``. At most one step waits for its queue, and
 a step that falls due while one waits is not made, so a sweep never skips a
 set and only runs slower.
 
@@ -419,8 +423,8 @@ Other OP values are ignored with an OKAY response. Software add and delete
 address a key, not a way, and run in the bank's queue like an SA learn, so a
 read followed by a separate write is never needed. An add of a key that is
 present rewrites its source and static bit. A BANK_READ of an invalid way
-returns valid 0 and MAC and service 0, with the source bits it last held, and a
-way at or above ``WAYS`` reads all 0.
+returns valid 0 and MAC and service 0, with the source index, kind and static
+bit it last held, and a way at or above ``WAYS`` reads all 0.
 
 .. list-table:: Tree tables (``CMD_ADDR`` table and index)
    :header-rows: 1
@@ -459,16 +463,18 @@ way at or above ``WAYS`` reads all 0.
      - Descriptors accepted
    * - 1
      - RES_OUT
-     - Results delivered
+     - Results delivered, counted at the ``res_`` handshake
    * - 2
      - UNICAST
-     - Local and remote unicast results
+     - Local and remote unicast results, counted when the result is
+       assembled, before it waits in the output buffer, so a snapshot taken
+       while ``res_ready`` is low can differ from RES_OUT
    * - 3
      - FLOOD
-     - Flood results
+     - Flood results, counted as UNICAST is
    * - 4
      - DISCARD
-     - Discard results
+     - Discard results, counted as UNICAST is
    * - 5
      - LEARN_NEW
      - Keys learned by SA learns
@@ -506,7 +512,9 @@ synchronized inside before it releases. Both clocks must run during a reset.
        returns every credit. ``desc_ready``, ``res_valid`` and the
        partitions' outputs are forced low from the pin's fall. After release
        the table sweep clears every table in 256 cycles, and
-       ``desc_ready`` stays low until it is done. STATUS.CLK_READY reads 0
+       ``desc_ready`` stays low until it is done: it is first high 260
+       cycles after the first ``clk`` edge that samples ``rst_n`` high, one
+       cycle more when the release meets a clock edge. STATUS.CLK_READY reads 0
        and STATUS.CLK_RESET_SEEN is set.
    * - ``hresetn``
      - 4 ``hclk`` cycles
@@ -516,10 +524,9 @@ synchronized inside before it releases. Both clocks must run during a reset.
 A transfer is never accepted by logic that is in reset. The AHB address phase
 sampled in the first ``hclk`` cycles after ``hresetn`` rises is kept, and its
 data phase is held with ``ahb_hreadyout`` low until the internal reset has
-released. An access in flight when ``rst_n`` falls ends with ERROR, unless
-its acknowledge is already on its way back, in which case it ends with OKAY
-and took effect once before the reset. An access in flight when ``hresetn``
-falls is lost with the bus transfer, and a write of it may or may not have
+released. An access in flight when ``rst_n`` falls ends with ERROR, or with
+OKAY if ``hclk`` has taken its acknowledge while the ready flag was still
+high. An access in flight when ``hresetn`` falls is lost with the bus transfer, and a write of it may or may not have
 taken effect. An access answered with OKAY took effect exactly once, and one
 answered with ERROR took effect at most once.
 
@@ -655,13 +662,16 @@ name are 0. ``rsp_hit``, ``rsp_src``, ``evt_code`` and ``evt_data`` load with
 every request that reaches the decision, so they can change while their valid
 is low, and the top must read them only with their valid. ``req_src``, ``req_static`` and
 ``req_way`` are ignored by the operations that do not name them. A DA
-lookup uses ``rsp_`` only; every other request uses ``evt_`` only, and no
-operation sends nothing. The top may issue only one request a cycle to a bank,
+lookup uses ``rsp_`` only; ops 6 and 7 read no SRAM and send no event;
+every other request uses ``evt_`` only. The top may issue only one request a
+cycle to a bank,
 and issues no low-priority request (every op but the DA lookup) without a
 credit. A bank has 4 credits after reset. It returns each when its request
-has finished: at the decision for a request that writes nothing, or when the
-write has reached the SRAMs. A bank writes its SRAMs in cycles with no
-request, so with a DA lookup in every cycle its writes wait.
+has finished: the credit of a request that writes nothing in cycle n+4, with
+its event if it sends one, and that of a request that writes in the cycle after its write
+reaches the SRAMs, one a cycle. Ops 6 and 7 read no SRAM and send no event,
+and a bank writes its SRAMs in cycles with no request that reads them (every
+op but 6 and 7), so with a DA lookup in every cycle its writes wait.
 
 ``crd_ready``, ``crd_return``, ``rsp_valid`` and ``evt_valid`` are low while
 ``rst_n`` is low and during the table sweep. No request may be sent until

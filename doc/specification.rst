@@ -142,8 +142,9 @@ Top
 ~~~
 
 * Ingress: the descriptor register, the hash, and admission. A credit of the
-  pool of 20 is taken at the ``desc_`` handshake and returned at the ``res_``
-  handshake.
+  pool of 20 is taken at the ``desc_`` handshake and returned in the cycle
+  after the ``res_`` handshake, so it can be taken again from the second
+  cycle after it.
 * Request crossbar (2 x 4): the DA lookup goes to its bank's issue register in
   cycle 3, and the SA learn to that bank's queue (8 entries). A queue issues
   in cycles with no DA lookup for its bank, against the bank's 4 credits.
@@ -333,7 +334,7 @@ checked by a model.
   ``hresetn`` cleared could be acknowledged late enough for the first
   access after the reset to take its acknowledge and read data.
 * If the synchronized acknowledge and a low ready flag arrive in the same
-  ``hclk`` cycle, the access is answered OKAY.
+  ``hclk`` cycle, the access is answered ERROR.
 * The ready flag must stay low for at least 15 ``clk`` cycles after ``rst_n``
   falls, or a withdrawn access could be taken as done. The minimum reset of 8
   cycles and the sweep of 256 give this.

@@ -41,7 +41,7 @@ lib = { slow = "build/fdb_tree/fdb_tree_slow.lib", typical = "build/fdb_tree/fdb
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis, through the partitions' own chains; the RTL ties scan_out low"
+reason = "scan flops are swapped in and stitched after synthesis, through the partitions' own chains; the RTL ties scan_out[3:0] low and passes scan_in[4] to scan_out[4]"
 
 # Scan and test ports: a tenth of the period outside in func
 [[timing.port]]

@@ -227,7 +227,11 @@ ruleset ack_slip : boolean; ready_slip : boolean do
         end;
 
       case REQUESTING:
-        if ack_seen then
+        -- The ready flag is tested first, as in the RTL: an acknowledge seen
+        -- together with a low ready flag is answered ERROR.
+        if !ready_seen & FAULT != 7 then
+          answer_error();
+        elsif ack_seen then
           assert performed[current] = 1 "OKAY for an access not performed";
           assert issued[current].write | readback.tag = current "read data of another access";
           req := false;
@@ -236,8 +240,6 @@ ruleset ack_slip : boolean; ready_slip : boolean do
           if quiet then
             completed := true;
           end;
-        elsif !ready_seen & FAULT != 7 then
-          answer_error();
         end;
 
       case IDLE:

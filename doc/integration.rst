@@ -28,10 +28,12 @@ still give run 28's figures; run 31's are in the release notes (Release
 run its figures come from.
 
 Since release 1.2, ``make signoff`` from a clean clone of commit
-``bbdf347`` (run 32) rebuilt both partitions exactly and signed them off, and missed
-setup at the top by 4.3 ps at SS after its ECO stage, on the access port's
-captured index into the command engine's key gate. The block is not signed
-off, and Open items and ``runs/top_route_9.rst`` give the details.
+``bb8bcc7`` (run 35) gave SIGNOFF PASS at all three levels, the top with
+setup +5.1 ps at SS and hold +5.9 ps at FF, and scan shift, SLVT share,
+four-state and check-top passed. Flat timing failed by 3.8 ps at SS on
+``res_ready`` into ``u_egress.u_out_buffer.res_data[69]`` and ``[70]``, so
+the block is not signed off. Open items and ``runs/top_route_10.rst`` give
+the details.
 
 .. list-table:: Runs the figures come from
    :header-rows: 1
@@ -1117,15 +1119,22 @@ Open items
      - Status
      - Run
    * - Top setup and hold
-     - Open. Setup -4.3 ps at SS and hold +5.8 ps at FF on run 32, the
-       clean-checkout run of ``bbdf347``; run 31 met at +1.9 and +6.4 ps.
-       The failing path is the access port's captured index into the
-       command engine's key gate, which crosses the die
-     - crinoid_fdb 32 sign-off slack check; crinoid_fdb 31 whole sign-off run
+     - Met, without the aimed margin. Setup +5.1 ps at SS (the access port's
+       captured index into the command engine's key gate) and hold +5.9 ps
+       at FF on run 35, the clean-checkout run of ``bb8bcc7``; run 32 had
+       missed by 4.3 ps on the same path after another detailed route
+     - crinoid_fdb 35 whole sign-off run (SIGNOFF PASS)
+   * - Flat timing of the routed assembly, clean-checkout run
+     - Open. Setup -3.8 ps at SS in ``func`` on ``res_ready`` into
+       ``u_egress.u_out_buffer.res_data[69]`` and ``[70]`` (TNS -7.1 ps),
+       which the top's own timing reads at +10.1 and +10.5 ps, since flat
+       timing refers the port budgets to the mean clock arrival of every
+       register, the partitions' included
+     - ``make flat-timing`` in run 35
    * - Top sign-off record
-     - ``runs/signoff.csv`` holds run 31's figures. No whole sign-off run
-       has compared with them yet, since run 32's was stopped
-     - ``--record`` run of run 31 (``--only`` the eight checks that own the figures)
+     - Closed. Run 35's whole sign-off run passed its record check against
+       run 31's figures in ``runs/signoff.csv``
+     - crinoid_fdb 35 whole sign-off run
    * - Top clock-domain crossings
      - Closed. Passes (7 of 7) with the corrected chain stage.
      - crinoid_fdb 26, 27 and 28 whole sign-off runs

@@ -4,8 +4,8 @@ Crinoid-FDB releases
 Since release 1.2
 -----------------
 
-No release has followed 1.2. The work since then, in ``runs/top_route_9.rst``
-and ``runs/top_eco_1.rst``:
+No release has followed 1.2. The work since then, in ``runs/top_route_9.rst``,
+``runs/top_route_10.rst`` and ``runs/top_eco_1.rst``:
 
 - ``runs/signoff.csv`` holds run 31's top figures, written by a
   ``--record`` run of run 31 with ``--only`` on the eight checks that own
@@ -25,6 +25,18 @@ and ``runs/top_eco_1.rst``:
   queues and runs in CI (commit ``4afba72``, review row R25).
 - The top's synthesis works in its build folder and no longer in ``/orfs``
   (commit ``2a5d32d``). Runs 30 to 32 synthesized the top there.
+- ``make signoff`` records each level's verdict from the word of its SIGNOFF
+  line, so a level that ends SIGNOFF OPEN or PARTIAL fails the target
+  (commit ``96951cf``).
+- ``make signoff`` from a clean clone of ``bb8bcc7`` (run 35) gave SIGNOFF
+  PASS at all three levels: the partitions again exactly as runs 7 and 8,
+  and the top with setup +5.1 ps at SS and hold +5.9 ps at FF. Scan shift,
+  SLVT share, four-state and check-top passed, and flat timing failed by
+  3.8 ps on ``res_ready`` into ``res_data[69]`` and ``[70]``, so the target
+  failed and the design is not signed off.
+- Eleven statements of the interface document and the specification were
+  made true of the design, and the handshake model tests the ready flag
+  before the acknowledge, as the RTL does (commit ``79f87f0``).
 
 Release 1.2
 -----------

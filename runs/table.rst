@@ -371,3 +371,12 @@ the last column.
      - 0 (router); DRC and LVS not finished
      - 463.104 x 289.440 um
      - ``top_route_9.rst``
+   * - crinoid_fdb 35, ``make signoff`` from a clean clone of ``bb8bcc7`` (partitions equal to fdb_bank 7 and fdb_tree 7, each SIGNOFF PASS)
+     - routed (0 violations), ECO stage, GDS, whole sign-off run SIGNOFF PASS (30 checks); own checks pass but flat timing, which fails
+     - +5.1 (sign-off); flat -3.8
+     - 0 (sign-off); flat -7.1
+     - +5.9 (sign-off)
+     - 0 gcells after the ECO's incremental route
+     - 0 (router); DRC and LVS pass
+     - 463.104 x 289.440 um
+     - ``top_route_10.rst``

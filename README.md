@@ -99,7 +99,8 @@ budget abstracts of the partitions, in `build/crinoid_fdb_budget`), and
 and the top run as three lanes side by side, each step with its log in
 `build/ci/`. A dry run from a clean clone of commit `79f87f0` with an empty HOME passed
 all 20 steps in 23 minutes (1,367 s), at low priority beside run 35's
-partition flows. Later commits change only documents and run records. The top lane is the longest (28
+partition flows. Later commits change only documents, run records and a
+retired script that nothing builds. The top lane is the longest (23
 minutes in that dry run, 15 alone: its placement runs the global placer
 twice, since the command engine's data side is placed by the tree and the
 rest placed again around it). Other targets:

@@ -105,6 +105,15 @@ check-top on the final database (outline 463.104 x 289.440 um, channels
 latches). ``make signoff`` ended ``signoff: failed: flat-timing (FAIL)`` and
 exited non-zero, 4 h 13 min after its start.
 
+Hand-off
+--------
+
+``make handoff`` on run 35's build, after ``make signoff``, wrote 35 files
+(710 MB) into ``build/handoff`` in 448 s and printed ``handoff: PASS``: its
+views were read back by their tools, its budget record agrees with the
+constraints, and its flat timing files come from run 35's sign-off run.
+Those files carry the flat timing FAIL above.
+
 Phases
 ------
 

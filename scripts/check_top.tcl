@@ -309,6 +309,89 @@ foreach supply {VDD VSS} {
 result layers [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join [lrange $problems 0 9] {, }] : "signals on [join $signal_layers -], supply meshes on [join $supply_layers { and }]"}]
 
+# Grid shapes: every strap and via metal at least its layer's minimum width,
+# and every via cut inside metal of its net on both of its layers. The cuts
+# of a via master are compared once with its own metal, and only a master
+# whose metal leaves a cut uncovered is compared with the straps around it.
+proc box_inside {box x1 y1 x2 y2} {
+  lassign $box left bottom right top
+  return [expr {$left >= $x1 && $bottom >= $y1 && $right <= $x2 && $top <= $y2}]
+}
+
+set problems {}
+set straps 0
+set vias 0
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} continue
+  set metal [dict create]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      incr straps
+      set layer [$shape getTechLayer]
+      dict lappend metal [$layer getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {min([$shape getDX], [$shape getDY]) < [$layer getWidth]} {
+        lappend problems "$supply [$layer getName] strap [um [expr {min([$shape getDX], [$shape getDY])}]] um wide at ([um [$shape xMin]], [um [$shape yMin]])"
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} continue
+      incr vias
+      set master [$shape getBlockVia]
+      if {$master eq "NULL"} { set master [$shape getTechVia] }
+      set name [$master getName]
+      if {![info exists cuts_left($name)]} {
+        set own [dict create]
+        set cuts {}
+        foreach box [$master getBoxes] {
+          set layer [$box getTechLayer]
+          set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          if {[$layer getType] eq "CUT"} {
+            lappend cuts $rect
+          } else {
+            dict lappend own [$layer getName] $rect
+            if {min([$box getDX], [$box getDY]) < [$layer getWidth]} {
+              lappend problems "$supply via $name has [$layer getName] metal [um [expr {min([$box getDX], [$box getDY])}]] um wide"
+            }
+          }
+        }
+        set cuts_left($name) {}
+        foreach cut $cuts {
+          foreach layer [list [[$master getBottomLayer] getName] [[$master getTopLayer] getName]] {
+            set covered 0
+            foreach rect [expr {[dict exists $own $layer] ? [dict get $own $layer] : {}}] {
+              if {[box_inside $cut {*}$rect]} { set covered 1 }
+            }
+            if {!$covered} { lappend cuts_left($name) [list $layer $cut] }
+          }
+        }
+      }
+      lassign [$shape getViaXY] x y
+      foreach item $cuts_left($name) {
+        lassign $item layer cut
+        lassign $cut left bottom right top
+        set placed [list [expr {$left + $x}] [expr {$bottom + $y}] [expr {$right + $x}] [expr {$top + $y}]]
+        set covered 0
+        foreach rect [expr {[dict exists $metal $layer] ? [dict get $metal $layer] : {}}] {
+          if {[box_inside $placed {*}$rect]} {
+            set covered 1
+            break
+          }
+        }
+        if {!$covered} {
+          lappend problems "$supply via $name cut outside $layer at ([um [lindex $placed 0]], [um [lindex $placed 1]])"
+          break
+        }
+      }
+    }
+  }
+}
+result grid [expr {[llength $problems] == 0 && $straps > 0}] \
+  [expr {[llength $problems] ? "[llength $problems] faults: [join [lrange $problems 0 9] {, }]" : "$straps straps and $vias vias, metal at least minimum width, every cut inside metal"}]
+
 # Scan chains: trace each from its scan_out port back to its head, through
 # the lock-up latches that the chain stage puts between clock branches, each
 # of which must be clocked from the chain's own clock

@@ -165,4 +165,38 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Remove straps below their layer's minimum width, with their vias
+# pdngen repairs the strip between u_bank0's halo and the core's north-west
+# corner with an M7 VDD strap 18 nm wide, whose V7 cuts stand outside it. No
+# M6 via reaches that strap (PDN-0110), so it adds nothing to the grid, and
+# removing it leaves every supply shape connected.
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    set narrow {}
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && min([$wire getDX], [$wire getDY]) < [[$wire getTechLayer] getWidth]} {
+        lappend narrow $wire
+      }
+    }
+    foreach wire $narrow {
+      set layer [$wire getTechLayer]
+      foreach via [$swire getWires] {
+        if {![$via isVia]} continue
+        set master [$via getBlockVia]
+        if {$master eq "NULL"} { set master [$via getTechVia] }
+        if {[$master getBottomLayer] ne $layer && [$master getTopLayer] ne $layer} continue
+        if {[$via xMax] < [$wire xMin] || [$via xMin] > [$wire xMax] || [$via yMax] < [$wire yMin] || [$via yMin] > [$wire yMax]} continue
+        odb::dbSBox_destroy $via
+      }
+      puts [format "pdn: removed a %s %s strap %.3f um wide from (%.3f, %.3f) to (%.3f, %.3f)" [$net getName] [$layer getName] \
+        [expr {min([$wire getDX], [$wire getDY]) / double($dbu)}] [expr {[$wire xMin] / double($dbu)}] \
+        [expr {[$wire yMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+      odb::dbSBox_destroy $wire
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 write_db $top_build/pdn.odb

@@ -5,7 +5,7 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci bench mutants coverage early early-bank early-tree early-top \
-        four-state handshake-sweep handshake-sweep-selftest fifo-equiv fifo-equiv-selftest fres-valid-cone fres-valid-cone-selftest bank-spare-bits bank-spare-bits-selftest checks flow-place signoff clean
+        four-state handshake-sweep handshake-sweep-selftest fifo-equiv fifo-equiv-selftest fres-valid-cone fres-valid-cone-selftest bank-spare-bits bank-spare-bits-selftest short-edges-selftest checks flow-place signoff clean
 
 all: flow-place
 
@@ -74,6 +74,10 @@ bank-spare-bits-selftest:
 	else \
 	  tail -5 build/bank_spare_bits/bad.log; echo "bank-spare-bits-selftest: FAIL, yosys stopped for another reason"; exit 1; \
 	fi
+
+# Run the short-edge deck on written cases, each bad one of which must fail
+short-edges-selftest:
+	bash scripts/short_edges_selftest.sh
 
 # Constraints of every level before routing
 early: early-bank early-tree early-top

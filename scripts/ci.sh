@@ -39,6 +39,7 @@ lane_function() {
   step function tree_bench signoff run signoff/fdb_tree.toml -j 2 --only design,bench --out build/ci/tree_bench_run
   step function fres_valid_cone make fres-valid-cone
   step function fres_valid_cone_selftest make fres-valid-cone-selftest
+  step function short_edges_selftest make short-edges-selftest
 }
 
 lane_partitions() {
@@ -54,6 +55,7 @@ lane_partitions() {
 lane_top() {
   step top top_place make top-place TOP_PARTITION_VIEWS=budget
   step top top_targets make check-top TOP_PARTITION_VIEWS=budget
+  step top top_targets_selftest make check-top-selftest TOP_PARTITION_VIEWS=budget
   step top top_early make top-early TOP_PARTITION_VIEWS=budget
 }
 
@@ -78,7 +80,7 @@ done
 passed=0
 failed=0
 failures=""
-expected="function four_state handshake_sweep handshake_sweep_selftest fifo_equiv fifo_equiv_selftest bank_bench tree_bench fres_valid_cone fres_valid_cone_selftest bank_place bank_targets bank_early tree_place tree_early bank_spare_bits bank_spare_bits_selftest top_place top_targets top_early"
+expected="function four_state handshake_sweep handshake_sweep_selftest fifo_equiv fifo_equiv_selftest bank_bench tree_bench fres_valid_cone fres_valid_cone_selftest short_edges_selftest bank_place bank_targets bank_early tree_place tree_early bank_spare_bits bank_spare_bits_selftest top_place top_targets top_targets_selftest top_early"
 for name in $expected; do
   log="build/ci/$name.log"
   echo "ci: ===== $name ====="

@@ -8,6 +8,11 @@ synth = "build/crinoid_fdb/synth.v"
 odb = "build/crinoid_fdb/final.odb"
 gds = "build/crinoid_fdb/final.gds"
 
+# Spacing at short edges, which the kit's deck does not report, over the
+# whole die
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/crinoid_fdb.sdc"]

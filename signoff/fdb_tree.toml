@@ -7,6 +7,11 @@ synth = "build/fdb_tree/1_synth.v"
 odb = "build/fdb_tree/6_final.odb"
 gds = "build/fdb_tree/6_final.gds"
 
+# Spacing at short edges, which the kit's deck does not report, over the
+# whole die
+[decks]
+own = ["signoff/rules/short_edges.drc"]
+
 # Partition port budgets before the rebudget
 [[timing.port]]
 name = "*"

@@ -37,6 +37,10 @@ No release has followed 1.2. The work since then, in ``runs/top_route_9.rst``,
 - Eleven statements of the interface document and the specification were
   made true of the design, and the handshake model tests the ready flag
   before the acknowledge, as the RTL does (commit ``79f87f0``).
+- The testbench reads a bank entry in the request slot right after an SA
+  learn, of another set and of the entry itself (``swtable``), and checks
+  that ``rst_n`` clears the WAY that a bank read left in CMD
+  (``reset_core``).
 
 Release 1.2
 -----------

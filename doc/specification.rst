@@ -741,3 +741,13 @@ document calls the order free. Two Murphi models check the clock-domain
 handshake under either reset and the bank pipeline with its forwarding
 against a sequential reference, at the smallest size at which requests
 collide.
+
+Two directed checks reach cases that random traffic leaves out. The
+``swtable`` run reads one bank entry while an SA learn to the same bank is
+offered at 32 successive ``clk`` offsets from the read, so that at one of
+them the learn takes the request slot just ahead of the read. It does this
+for a learn of a new key into another set and for a relearn of the entry
+read, and checks every read against the model. The ``reset_core`` run makes
+a bank read of the last way just before it drops ``rst_n``, and then expects
+CMD to read 0, its reset value in the AHB-Lite registers section of the
+Crinoid-FDB interface document.

@@ -20,6 +20,7 @@ module crinoid_fdb_tb;
   localparam int COMMAND_POLLS = 400;
   localparam int SETTLE_CYCLES = 64;
   localparam int SWEEP_SLACK = 64;
+  localparam int READ_OFFSETS = 32;
 
   // Clocks and resets
   real clk_period = 1.0;
@@ -1717,6 +1718,8 @@ module crinoid_fdb_tb;
     for (int i = 0; i < 4; i++) register_readback(REG_CMD_WDATA0 + 12'(4 * i), 32'hFFFF_FFFF);
     reg_write(REG_CTRL, 32'd0);
 
+    reads_beside_learns(2);
+
     check_late_keys();
     drain();
     reserved.delete();
@@ -1786,10 +1789,61 @@ module crinoid_fdb_tb;
     customers.software_done(cycle + LEARN_WINDOW);
   endtask
 
+  // Read one entry while an SA learn reaches the bank just ahead of the
+  // read or just after it. Each pass starts the read at the same phase of
+  // hclk and offers the learn one clk cycle later than the pass before, so
+  // that some pass puts the learn in the request slot right ahead of the
+  // read. A learn of a new key into way 0 of an empty set comes first, then
+  // a relearn of the entry read, which changes nothing.
+  task automatic reads_beside_learns(int bank);
+    bit [59:0] entry_key;
+    bit [59:0] key;
+    bit [10:0] source;
+    bit [10:0] entry_source;
+    bit [31:0] data[3];
+    bit flag;
+    int read_set;
+    int way;
+
+    read_set = claim_empty_slot(bank) % SETS;
+    entry_key = new_key(bank * SETS + read_set, services[0]);
+    entry_source = {1'b0, 10'd17};
+    bank_add(entry_key, entry_source, 1'b0, flag, way);
+    reg_write_cached(REG_CMD_ADDR, {19'd0, 3'(way), 8'(read_set), 2'(bank)});
+    note($sformatf("bank %0d set %0d way %0d read beside SA learns, %0d offsets", bank, read_set, way, READ_OFFSETS));
+
+    for (int offset = 0; offset < READ_OFFSETS; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (kind == 0) begin
+          key = new_key(claim_empty_slot(bank), services[0]);
+          source = random_source();
+        end else begin
+          key = entry_key;
+          source = entry_source;
+        end
+
+        // Start five clk cycles apart, two hclk cycles at the nominal periods
+        do @(negedge clk); while (cycle % 5 != 0);
+        fork
+          check_way(bank, read_set, way, data);
+          begin
+            wait_cycles(offset);
+            push_learn(key, source);
+          end
+        join
+        send_directed();
+      end
+    end
+    drain();
+    reserved.delete(bank * SETS + read_set);
+  endtask
+
   // Core reset alone
   task automatic test_reset_core();
     bit [127:0] row;
     bit [31:0] value;
+    bit [31:0] status;
+    longint done;
     bit [31:0] data[3];
     bit [59:0] key;
     ahb_outcome_e outcome;
@@ -1814,6 +1868,13 @@ module crinoid_fdb_tb;
     for (int i = 0; i < stations.size() && way < 0; i++) begin
       key = station_key(i);
       way = model_way(key);
+    end
+
+    // Leave the last way in CMD.WAY for the reset to clear
+    reg_write_cached(REG_CMD_ADDR, {19'd0, 3'(customers.ways - 1), 8'd0, 2'd0});
+    run_command(OP_BANK_READ, status, done);
+    if (status != {1'b0, 1'b1, 23'd0, 3'(customers.ways - 1), OP_BANK_READ}) begin
+      fail($sformatf("CMD reads 0x%08h after a BANK_READ of way %0d", status, customers.ways - 1));
     end
 
     // Drop rst_n in mid-traffic with a clk-domain read in flight

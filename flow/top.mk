@@ -125,7 +125,6 @@ TOP_PREVIOUS_grt := repair
 TOP_PREVIOUS_route := grt
 TOP_PREVIOUS_eco := route
 TOP_PREVIOUS_final := eco
-TOP_EXTRA_pdn := flow/common/pdn_keepout.tcl
 TOP_EXTRA_place := flow/top/timing.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_EXTRA_cts := flow/top/timing.tcl flow/top/clock.tcl flow/top/channel.tcl $(TOP_SDC) $(TOP_VIEWS)
 TOP_EXTRA_chains := $(TOP_EXTRA_cts)

@@ -199,6 +199,5 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-source flow/common/pdn_keepout.tcl
 
 write_db $top_build/pdn.odb

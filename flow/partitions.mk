@@ -95,13 +95,12 @@ build/fdb_%/1_synth.v: build/fdb_%/1_synth.odb ;
 
 # OpenROAD stages
 # Each stage reads the database of the one before it, and its own script in
-# flow/common, with any flow/common/STAGE_*.tcl that it sources, and the
-# partition's settings of the same name. The stages
+# flow/common with the partition's settings of the same name. The stages
 # that time the design also read the partition's constraints.
 define openroad_stage
 .PRECIOUS: build/fdb_%/$(2).sha256 build/fdb_%/$(2).odb
 build/fdb_%/$(2).sha256: build/fdb_%/$(1).odb FORCE
-	$$(call write_stamp,$$< $$(wildcard flow/common/partition.tcl flow/common/$(3).tcl flow/common/$(3)_*.tcl flow/$$*/$(3).tcl) $$(if $(4),constraints/fdb_$$*.sdc))
+	$$(call write_stamp,$$< $$(wildcard flow/common/partition.tcl flow/common/$(3).tcl flow/$$*/$(3).tcl) $$(if $(4),constraints/fdb_$$*.sdc))
 
 build/fdb_%/$(2).odb: build/fdb_%/$(2).sha256
 	@echo "fdb_$$*: $(3)"

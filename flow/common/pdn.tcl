@@ -44,6 +44,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-source flow/common/pdn_keepout.tcl
-
 save_stage 2_3_pdn

@@ -199,5 +199,4 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-
 write_db $top_build/pdn.odb

@@ -29,7 +29,7 @@ signoff_verdict() {
 }
 
 lane_function() {
-  step function function signoff run signoff/crinoid_fdb.toml -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function_run
+  step function function signoff run signoff/crinoid_fdb.toml -j 6 --only lock,design,bench,mutants,coverage,faults --out build/ci/function_run
   step function four_state bash scripts/four_state.sh
   step function handshake_sweep bash scripts/handshake_sweep.sh
   step function handshake_sweep_selftest bash scripts/handshake_sweep.sh --selftest

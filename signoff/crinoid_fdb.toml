@@ -29,6 +29,15 @@ model = ["model/sram/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["model/sram/fakeram_256x128.sv"]
 
+# Faults the testbench must catch at the top's ports
+[[fault]]
+patch = "tests/cases/faults/read_chained_or.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/cmd_way_reset.patch"
+fails = "bench"
+
 # Partitions: simulated as their RTL, placed and timed from their routed views
 [[macro]]
 name = "fdb_bank"

@@ -35,6 +35,12 @@ four-state and check-top passed. Flat timing failed by 3.8 ps at SS on
 the block is not signed off. Open items and ``runs/top_route_10.rst`` give
 the details.
 
+Run 36 is the current flow's build: the partitions of run 35 and a top
+whose grid stage removes straps below minimum width. Its top meets setup
+(+9.6 ps at SS) and hold (+6.3 ps at FF), and every level is open on
+M3.S.2 at the grid's via stacks, which an own deck measures on the whole
+die (``runs/top_route_11.rst``).
+
 .. list-table:: Runs the figures come from
    :header-rows: 1
 
@@ -1107,7 +1113,13 @@ in the partitions' GDS and in the top's, so the SRAM layouts must be merged
 in at the chip level. Sign-off DRC and LVS take them as their LEF pins. The
 kit has no LVS deck either, so LVS traces the GDS metal and vias to the
 cells' pins and extracts no devices, and DRC runs the flow's KLayout deck on
-a sample of 10 um windows.
+a sample of 10 um windows. Two checks read the whole die: the top's grid
+check in ``scripts/check_top.tcl`` (strap and via metal widths, cut
+enclosure), and the own deck ``signoff/rules/short_edges.drc``, which
+measures the spacing rules at short edges that the kit's deck never reports
+(M2, M3, M8 and M9 S.2, and S.3 on M4 to M7). That deck finds M3.S.2 at
+every level, at the M3 pads of the grid's via stacks from M2 to M5 (Open
+items). Expect these markers in a chip-level DRC of the block.
 
 Open items
 ----------
@@ -1131,6 +1143,20 @@ Open items
        timing refers the port budgets to the mean clock arrival of every
        register, the partitions' included
      - ``make flat-timing`` in run 35
+   * - M3 spacing at the grid's via stacks
+     - Open. M3.S.2: signal M3 wires 21 nm from the 34 nm side of each
+       M2-to-M5 stack's M3 pad, where 25 nm is asked. 904 markers in
+       fdb_bank, 760 in fdb_tree and 1,387 at the top's own stacks. An M3
+       keep-out around the pads routed the partitions clean, but the top
+       on them did not converge in global route, so the flow does not
+       carry it yet
+     - run 36 (``runs/top_route_11.rst``)
+   * - Grid strap below minimum width at the top's north-west corner
+     - Closed. The grid stage removes such straps, and the top's grid
+       check over the whole die passes (18,613 straps, 53,497 vias); the
+       drc check's draw with ``--seed 12``, which covers that corner, has
+       no M7.W.1 or V7.AUX.1 marker
+     - run 36
    * - Top sign-off record
      - Closed. Run 35's whole sign-off run passed its record check against
        run 31's figures in ``runs/signoff.csv``

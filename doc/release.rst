@@ -5,7 +5,8 @@ Since release 1.2
 -----------------
 
 No release has followed 1.2. The work since then, in ``runs/top_route_9.rst``,
-``runs/top_route_10.rst`` and ``runs/top_eco_1.rst``:
+``runs/top_route_10.rst``, ``runs/top_route_11.rst`` and
+``runs/top_eco_1.rst``:
 
 - ``runs/signoff.csv`` holds run 31's top figures, written by a
   ``--record`` run of run 31 with ``--only`` on the eight checks that own
@@ -41,6 +42,12 @@ No release has followed 1.2. The work since then, in ``runs/top_route_9.rst``,
   learn, of another set and of the entry itself (``swtable``), and checks
   that ``rst_n`` clears the WAY that a bank read left in CMD
   (``reset_core``).
+- The top's grid stage removes straps that pdngen draws below minimum
+  width, which had left an M7 strap 18 nm wide at the core's north-west
+  corner (commit ``b79ca5a``), and ``check-top`` holds every strap and via of
+  the top's grid to width and cut enclosure. An own deck measures spacing
+  at short edges on every level's whole GDS, and finds M3.S.2 at every level
+  (``runs/top_route_11.rst``).
 
 Release 1.2
 -----------

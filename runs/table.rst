@@ -380,3 +380,30 @@ the last column.
      - 0 (router); DRC and LVS pass
      - 463.104 x 289.440 um
      - ``top_route_10.rst``
+   * - crinoid_fdb 36, the top of ``b79ca5a`` (narrow grid straps removed) on the partitions of ``4d85257``, equal to run 35's
+     - routed (0 violations), ECO stage, GDS, whole sign-off run SIGNOFF OPEN (29 checks passed; open on M3.S.2 and levels)
+     - +9.6 (sign-off)
+     - 0 (sign-off)
+     - +6.3 (sign-off)
+     - 7 gcells after the incremental route, 0 after the ECO's
+     - 0 (router); own deck M3.S.2 3,051
+     - 463.104 x 289.440 um
+     - ``top_route_11.rst``
+   * - fdb_bank 10 and fdb_tree 10, ``make signoff`` from a clean clone of ``d94bc1c`` (M3 kept 7 nm clear of the grid stacks' pads)
+     - routed (0 violations each), GDS, whole sign-off runs SIGNOFF PASS (bank 29 checks; tree 28, with ``--record`` after a record miss)
+     - +79.6 and +47.4
+     - 0
+     - +4.0 and +11.4
+     - -
+     - 0 (router); M3.S.2 0
+     - 17,984 and 29,706 um2
+     - ``top_route_11.rst``
+   * - crinoid_fdb 37 and 38, the top on fdb_bank 10 and fdb_tree 10, with and without its own M3 keep-out
+     - global route, stopped: overflow left after 171 and 47 extra iterations
+     - -
+     - -
+     - -
+     - not converging
+     - -
+     - 463.104 x 289.440 um
+     - ``top_route_11.rst``

@@ -38,6 +38,25 @@ access data gate's branch, whose late clock (739 ps at SS in run 32) takes
 the key gate path's margin while their capture from the AHB side keeps
 522 ps to spare.
 
+Run 36 (`runs/top_route_11.rst`) is the current flow's build: the
+partitions of run 35 built again from commit `4d85257`, and the top of
+commit `b79ca5a`, whose grid stage removes an M7 strap 18 nm wide that
+pdngen had left at the core's north-west corner. Later commits do not
+change the flow, and `make top-gds` in that build finds every stamp
+current. With the pending rows of M3.S.2, both partitions' whole sign-off
+runs ended SIGNOFF OPEN with 28 checks passed (on commit `17a3048`), each open only on the own deck's M3.S.2 at the
+grid's via stacks (904 markers in the bank, 760 in the tree, 1,387 at the
+top's own stacks). The top's whole run beside them ended SIGNOFF FAIL on
+levels and record, which read the partitions' own runs while those were
+still going. A second whole run of the top on commit `81e8183`, after
+theirs, ended SIGNOFF OPEN with 29 checks passed (setup +9.6 ps at SS, hold
++6.3 ps at FF, the two planted faults caught, power 253.5 mW), open on
+M3.S.2 (3,051 markers) and on levels, whose partitions are open.
+`signoff run --only drc --seed 12`, whose draw covers
+the north-west corner, found no marker beyond the stock rules there, and
+check-top's grid check passed on the final database. Scan shift, flat
+timing, SLVT share and four-state were not run on run 36.
+
 The RTL is frozen as of commit `ce51795`, with four changes since: the read
 stations (`fe0ffad`), the command issue station (`5f97500`), the access
 copies (`d898268`) and the queue reads (`8d1d951`). The table gives each
@@ -49,7 +68,7 @@ target against the latest figure, with the run and commit that made it.
 | Latency, descriptor to result | at most 18 cycles | 14 (every descriptor) | signoff bench, crinoid_fdb 35 sign-off run |
 | Bank setup and hold, routed | met | +78.4 ps, +4.1 ps, both modes, SS and FF | fdb_bank whole sign-off run in run 35, SIGNOFF PASS, `bb8bcc7` (equal to fdb_bank 7 and 8) |
 | Tree setup and hold, routed | met | +69.2 ps, +10.6 ps, both modes, SS and FF | fdb_tree whole sign-off run in run 35, SIGNOFF PASS, `bb8bcc7` (equal to fdb_tree 7 and 8) |
-| Top setup and hold, routed | met | setup +5.1 ps at SS (`u_ctrl.u_access.data_index` into `u_ctrl.u_cmd.u_key_low_gate`'s enable), hold +5.9 ps at FF: met; the aim of +15 ps of setup is not reached | crinoid_fdb 35 whole sign-off run, SIGNOFF PASS, `bb8bcc7` |
+| Top setup and hold, routed | met | setup +9.6 ps at SS, hold +6.3 ps at FF: met; the aim of +15 ps of setup is not reached | crinoid_fdb 36 whole sign-off runs |
 | Slew, top | at most 320 ps | 317.6 ps at SS, 0 pins over | crinoid_fdb 35 sign-off run (electrical) |
 | Flat timing across the levels | met | **not met**: setup -3.8 ps at SS in `func` (`res_ready` into `u_egress.u_out_buffer.res_data[69]` and `[70]`, TNS -7.1 ps), hold +4.1 ps at FF; the banks' `reset_n` +14.5 ps; `shift` met; rests on a typical-only SRAM model | `make flat-timing` in run 35 |
 | Port-register skew, top | within 50 ps | 40.9 ps at SS, 42.7 at TT, 43.7 at FF, 0 of 329 over | crinoid_fdb 35 sign-off run (clocks) |
@@ -64,13 +83,15 @@ target against the latest figure, with the run and commit that made it.
 | Die area | top at most 134,041 um2, bank 18,569, tree 30,483 | 134,040.8, 18,568.4 and 30,482.2 um2 | run 35's sign-off runs |
 | Plain channels between partitions | at most 12 um | 10.80 and 10.87 um | `scripts/check_top.tcl` on crinoid_fdb 35 |
 | PLL keep-out | 40 x 40 um, south-east | 40 x 40 um at (423.104, 0) | `scripts/check_top.tcl` on crinoid_fdb 35 |
-| Partition DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS pass, 0 router violations | fdb_bank 8, fdb_tree 8 sign-off runs |
-| Top DRC, LVS | clean | DRC pass (258 rules of the deck), LVS pass | crinoid_fdb 35 sign-off run |
+| Partition DRC, LVS, routing | clean | **not met**: M3.S.2 904 markers in the bank and 760 in the tree (own deck); 0 markers of the kit's deck beyond the stock rules, LVS pass, 0 router violations | whole sign-off runs in run 36 |
+| Top DRC, LVS | clean | **not met**: M3.S.2 3,051 markers (own deck, 1,387 at the top's own stacks); kit's deck 0 markers beyond the stock rules, also in the draw of `--seed 12`; LVS pass | crinoid_fdb 36 sign-off runs |
+| Top grid, whole die | straps at least minimum width, cuts inside metal | 18,613 straps and 53,497 vias pass | `scripts/check_top.tcl` on crinoid_fdb 36 |
 | Clock-domain crossings, top | pass | pass (7 of 7) | crinoid_fdb 35 sign-off run (crossings) |
 | Global route, top | no overflow | 0 gcells over after the first route; 7 gcells left over by the incremental route after hold repair, cleared by the detailed route | crinoid_fdb 31, `56d022f` |
 | Detailed route, top | 0 violations | 0 violations after the route and after the ECO stage | crinoid_fdb 35 |
 | Scan shift, every chain | passes | 13 chains pass on the final netlists, 263 lock-up latches | `make scan-shift` and `scripts/check_top.tcl` in run 35 |
 | Power | reported | bank 44.8 mW, tree 57.9 mW, top 253.5 mW (TT, workload) | run 35's sign-off runs |
+| Planted faults at the top's ports | caught | 2 of 2 (`read_chained` widened, CMD.WAY kept over the core reset) | `signoff run --only faults`, CI |
 | Mutants | 85% of 30, 70% of 20 | bank 93.3% and 100% (95.0% by the top-level testbench alone), tree 100% and 100%, top 100% and 100% | run 31's sign-off runs |
 | Coverage, lines and branches | 90% | 100% and 100% at every level | signoff coverage, CI |
 | Cells | bank about 22,000, tree about 19,000, top about 21,700 | bank 17,225 synthesized, 23,954 routed; tree 9,804 and 13,795; top 20,285 synthesized, 33,485 placed | synthesis; fdb_bank 8, fdb_tree 8, crinoid_fdb 31 |
@@ -89,21 +110,22 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the testbench, its mutants and coverage, the four-state reset
+It runs the testbench, its mutants and coverage, the planted faults that the
+testbench must catch (`tests/cases/faults/`), the four-state reset
 simulation, the handshake sweep, the FIFO equivalence bench, each partition's testbench runs with its own
 extra bench (`tests/fdb_bank_events_tb.sv`, `tests/fdb_tree_tb.sv`), the
-two fan-out proofs with their self-tests, the bank, tree and top flows
-through placement with their floorplan and scan target checks (the top on
+two fan-out proofs with their self-tests, the short-edge deck's self-test,
+the bank, tree and top flows through placement with their floorplan and
+scan target checks and the top check's self-test (the top on
 budget abstracts of the partitions, in `build/crinoid_fdb_budget`), and
 `signoff run --early` on every level. The function checks, the partitions
 and the top run as three lanes side by side, each step with its log in
-`build/ci/`. A dry run from a clean clone of commit `79f87f0` with an empty HOME passed
-all 20 steps in 23 minutes (1,367 s), at low priority beside run 35's
-partition flows. Later commits change only documents, run records and a
-retired script that nothing builds. The top lane is the longest (23
-minutes in that dry run, 15 alone: its placement runs the global placer
-twice, since the command engine's data side is placed by the tree and the
-rest placed again around it). Other targets:
+`build/ci/`. A dry run from a clean clone of commit `81e8183` with an
+empty HOME passed all 22 steps in 1,347 s (22 minutes), beside run 36's
+sign-off runs, and later commits change only documents and run records.
+The top lane is the longest (its placement runs the global
+placer twice, since the command engine's data side is placed by the tree
+and the rest placed again around it). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -141,7 +163,7 @@ Each own check has a selftest that must see it fail on the bad inputs in
 `tests/cases/` (`make check-top-selftest`, `scan-shift-selftest`,
 `flat-timing-selftest`, `check-vt-share-selftest`, `handoff-selftest`,
 `handshake-sweep-selftest`, `fifo-equiv-selftest`, `eco-selftest`, `bank-spare-bits-selftest`,
-`fres-valid-cone-selftest`).
+`fres-valid-cone-selftest`, `short-edges-selftest`).
 
 `flow/retired/eco_edit.tcl` keeps the ECO stage's hand edits for
 `res_ready`, which the layouts since release 1.2 do not need. Nothing in the
@@ -179,6 +201,43 @@ it.
 | top final stage and GDS | 8 | 2.6 min | 35 |
 | top whole sign-off run | 8 | 49.6 min | 35 |
 | own checks | 1 to 4 | 5.8 min (scan shift 3.3, flat timing 2.1) | 35 |
+
+## Layout checks
+
+The sign-off command's drc check runs the kit's KLayout deck on a draw of
+10 um windows, 36 of them or a fifth of the die, whichever is more: 273 of
+the top's 1,363 windows, 40 of the bank's 196 and 65 of the tree's 322.
+Another draw is made with `--seed`, and `signoff run
+signoff/crinoid_fdb.toml --only drc --seed 12 --out DIR` covers the top's
+north-west corner. Two checks read the whole die:
+
+| Check | What it reads | Where it runs |
+|---|---|---|
+| `check-top`, grid | every strap and via of the top's grid: metal at least its layer's minimum width, and every via cut inside metal of its net on both its layers | CI on the top placed on budget abstracts, `make signoff` on the final database |
+| `signoff/rules/short_edges.drc` | spacing at short edges, which the kit's deck never reports: M2.S.2 and M3.S.2 (25 nm from an edge of 36 nm or less to a longer one), M8.S.2 and M9.S.2 (43 nm from an edge under 80 nm to a longer one), and S.3 on M4 to M7 (40 nm between line ends on adjacent tracks) | every level's sign-off drc check, through `decks.own`, on the whole GDS |
+
+The kit's deck drops every M2, M3, M8 and M9 marker that touches a long
+edge, so its S.2 rules on those layers never fire, and it widens M4 to M7
+along their track before it measures S.3, so line ends on adjacent tracks
+never face each other. `make short-edges-selftest` writes a layout that
+breaks each of the eight rules once and a legal one
+(`tests/cases/short_edges/make_cases.py`), and fails unless the deck finds
+exactly the broken rule in each.
+
+The top's grid stage removes any strap that pdngen draws below its
+layer's minimum width, with its vias, and then checks that VDD and VSS are
+each one piece. CI cannot show a grid fault that only the routed
+partitions' sizes make. It places the top on budget abstracts, whose
+outline (n = 1056, 456.192 x 285.120 um) and grid offsets differ from the
+routed views' (n = 1072).
+
+M3.S.2 is not met at any level, and stands in `signoff/pending`. Each grid
+via stack from the M2 rails to the M5 straps leaves an M3 pad 34 nm tall,
+and signal M3 wires pass 21 nm from its side, where the kit asks 25 nm and
+the technology LEF gives the router 18 nm. In run 37 an M3 obstruction
+7 nm around each pad routed both partitions to 0 violations with no
+M3.S.2 marker, but the top on those partitions did not converge in global
+route, so the flow does not carry it (`runs/top_route_11.rst`).
 
 ## Documents
 
